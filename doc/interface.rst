@@ -1,0 +1,326 @@
+.. ------------------------------------------------------------------
+.. interface.rst  Ports, registers and transfer rules of Lovcen-SFC
+.. ------------------------------------------------------------------
+
+==========================
+Lovcen-SFC interface
+==========================
+
+1 Overview
+==========
+
+Lovcen-SFC is reached through six interfaces. Software programs jobs over
+AHB-Lite, the converter reads operands over two NoC read ports, delivers
+dense tiles on four tile ports and writes compressed arrays on one write
+port. All ports except AHB-Lite are synchronous to ``clk``. Bus widths and
+field positions below are binding for verification. Byte addresses are
+32 bits wide. NoC and write addresses are beat addresses, which are byte
+address bits 31:6.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below.
+
+============== === ===== =============================================
+Port           Dir Width Function
+============== === ===== =============================================
+clk            in  1     Core clock, 1.0 GHz
+rst_n          in  1     Core reset, active low, asynchronous assertion
+hclk           in  1     AHB-Lite clock, 400 MHz, asynchronous to clk
+hresetn        in  1     AHB-Lite reset, active low, synchronous to hclk
+scan_en        in  1     Scan shift enable
+test_mode      in  1     Test mode, bypasses the core reset synchronizer
+scan_in        in  20    Scan chain inputs
+scan_out       out 20    Scan chain outputs
+============== === ===== =============================================
+
+Chains 0 to 15 run through the slices, two a slice, with chain 2i and
+2i+1 in slice i. Chains 16 to 18 hold the top's ``clk`` flops and chain 19
+its ``hclk`` flops.
+
+2.2 AHB-Lite slave
+------------------
+
+The AHB-Lite slave follows the AMBA 3 AHB-Lite protocol with these ports.
+
+============== === ===== =============================================
+Port           Dir Width Function
+============== === ===== =============================================
+hsel           in  1     Slave select
+haddr          in  32    Address, bits 11:2 decoded
+htrans         in  2     Transfer type
+hwrite         in  1     Write
+hsize          in  3     Transfer size, only 32-bit transfers are legal
+hburst         in  3     Burst type, not used
+hprot          in  4     Protection, not used
+hwdata         in  32    Write data
+hready         in  1     Previous transfer complete
+hreadyout      out 1     Transfer done
+hresp          out 1     Error response
+hrdata         out 32    Read data
+irq            out 1     Interrupt, level, active high
+============== === ===== =============================================
+
+Every OKAY transfer completes with no wait state. An ERROR response takes
+the usual two cycles. A transfer with ``hsize`` other than word, or to an
+address outside the register map, gets an ERROR response and has no
+effect.
+
+2.3 NoC read ports
+------------------
+
+Two identical NoC read ports (``noc0_`` and ``noc1_``) carry single-beat
+reads of 64 bytes.
+
+================= === ===== ==========================================
+Port              Dir Width Function
+================= === ===== ==========================================
+noc0_req_valid    out 1     Request valid
+noc0_req_ready    in  1     Request accepted when both are high
+noc0_req_addr     out 26    Beat address
+noc0_rsp_valid    in  1     Response valid
+noc0_rsp_ready    out 1     Response accepted when both are high
+noc0_rsp_data     in  512   Read data, byte 0 in bits 7:0
+noc0_rsp_err      in  1     Error response, data is not used
+================= === ===== ==========================================
+
+The router must return a port's responses in request order. The converter
+holds ``noc0_rsp_ready`` low while the slice that the head response
+belongs to is still taking its previous beat, so responses may arrive
+back to back at any latency. Full throughput needs a round trip of 100
+cycles or less.
+
+2.4 Tile output ports
+---------------------
+
+Four identical tile ports (``tile0_`` to ``tile3_``) deliver dense tiles.
+
+================= === ===== ==========================================
+Port              Dir Width Function
+================= === ===== ==========================================
+tile0_req_valid   in  1     Request for the port's next band
+tile0_req_ready   out 1     Request accepted when both are high
+tile0_valid       out 1     Beat valid, one beat a credit
+tile0_data        out 512   Beat, low strip in bits 255:0
+tile0_last        out 1     Last beat of a band
+tile0_tag         out 16    Job identifier in bits 15:12, band sequence in 11:0
+tile0_credit      in  1     One beat of engine buffer freed
+================= === ===== ==========================================
+
+2.5 Compressed write port
+-------------------------
+
+The compressed write port carries the arrays that compress jobs produce.
+
+================= === ===== ==========================================
+Port              Dir Width Function
+================= === ===== ==========================================
+cwr_valid         out 1     Write valid
+cwr_ready         in  1     Write accepted when both are high
+cwr_addr          out 26    Beat address
+cwr_data          out 512   Write data, byte 0 in bits 7:0
+cwr_strb          out 64    Byte enables
+cwr_last          out 1     Last write of a strip
+cwr_rsp_valid     in  1     Write response, one for each write, in order
+cwr_rsp_err       in  1     Write failed
+================= === ===== ==========================================
+
+3 Registers
+===========
+
+The registers are 32 bits wide and sit at the offsets below. Fields not
+listed read as zero and ignore writes. RW registers reset to zero unless
+the table says otherwise.
+
+====== =============== ==== ===================================================
+Offset Name            Type Fields
+====== =============== ==== ===================================================
+0x000  ID              RO   0x5FC0_0100
+0x004  CTRL            RW   bit 0 interrupt on job done, bit 1 interrupt on error
+0x008  STATUS          RO   bit 0 a job is queued or running, bit 1 descriptor
+                            queue full, bit 2 core in reset, bit 3 configuration
+                            resend pending, bits 11:8 jobs in flight
+0x00C  IRQ_STATUS      W1C  bit 0 job done, bit 1 job error, bit 2 core reset
+                            seen
+0x010  JOB_OP          RW   bits 1:0 operation, bit 2 transposed, bits 5:4 tile
+                            port, bits 11:8 job identifier
+0x014  JOB_SHAPE       RW   bits 11:0 bands a strip, bits 25:16 strips
+0x018  ROWPTR_BASE     RW   byte address of strip 0's row pointers, bits 5:0 zero
+0x01C  ROWPTR_STRIDE   RW   bytes between strips' row pointers, bits 5:0 zero
+0x020  INDEX_BASE      RW   byte address of strip 0's column indices
+0x024  INDEX_STRIDE    RW   bytes between strips' column indices
+0x028  VALUE_BASE      RW   byte address of strip 0's values
+0x02C  VALUE_STRIDE    RW   bytes between strips' values
+0x030  DENSE_BASE      RW   byte address of the dense matrix, compress only
+0x034  DENSE_PITCH     RW   bytes between dense rows, compress only
+0x038  DOORBELL        WO   any write submits the staged job
+0x040  CREDIT_DEPTH0   RW   bits 7:0 tile port 0 buffer depth in beats, reset 32
+0x044  CREDIT_DEPTH1   RW   as CREDIT_DEPTH0 for port 1
+0x048  CREDIT_DEPTH2   RW   as CREDIT_DEPTH0 for port 2
+0x04C  CREDIT_DEPTH3   RW   as CREDIT_DEPTH0 for port 3
+0x050  DONE_COUNT      RO   jobs completed since the AHB reset
+0x054  DONE_JOB        RO   bits 3:0 last completed job identifier, bit 8 error,
+                            bit 9 NoC error, bit 10 write error, bit 11 malformed
+                            entries seen
+0x058  DONE_ERRORS     RO   malformed entries dropped by the last completed job
+0x05C  DONE_PANELS     RO   panels scattered by the last completed job
+0x060  DONE_SCATTER    RO   bits 15:0 scatter cycles, sum over the job's panels
+                            divided by 16, bits 23:16 longest panel's scatter
+                            cycles, saturated at 255
+====== =============== ==== ===================================================
+
+Bases and strides must be multiples of 64 bytes, and bits 5:0 of those
+registers read as zero. Operation codes are 0 for expansion of compressed
+rows, 1 for expansion of blocked-sparse strips and 2 for compress; code 3
+is refused at the doorbell with an ERROR response.
+
+4 Jobs
+======
+
+4.1 Submission
+--------------
+
+Software writes the staging registers and then DOORBELL. The write to
+DOORBELL gets an OKAY response and queues the job when the descriptor
+queue has room, the core is out of reset and no configuration resend is
+pending. Otherwise it gets an ERROR response, and nothing is queued. The
+descriptor queue holds four entries. Staging registers may be rewritten
+as soon as the doorbell write has completed, because the job is copied
+into the queue.
+
+A write to a CREDIT_DEPTHn register sends a configuration entry through
+the same queue. When the queue is full the write gets an ERROR response
+and the register keeps its old value. A new depth takes effect at the
+start of the port's next band and never changes a band in progress.
+
+4.2 Order and concurrency
+-------------------------
+
+Jobs start in submission order. An expand job holds its tile port's two
+slices until its last band has left the port, so a later expand job on
+the same port waits, while expand jobs on other ports run side by side. A
+compress job takes idle slices strip by strip, and the job behind it
+starts only when every strip of it has been assigned. The order in which
+jobs finish is free, and software tells them apart by the identifier.
+
+4.3 Completion
+--------------
+
+A job completes when its last tile beat has been sent or, for compress,
+when the last write response has arrived. DONE_JOB, DONE_ERRORS,
+DONE_PANELS and DONE_SCATTER are then updated together, DONE_COUNT is
+incremented and IRQ_STATUS bit 0 is set, and bit 1 too if the job saw
+an error. ``irq`` is high while any IRQ_STATUS bit is set whose enable in
+CTRL is set. IRQ_STATUS bit 2 has no enable and is always visible.
+
+Completions of jobs submitted before an AHB reset are never reported.
+
+5 Operand formats
+=================
+
+5.1 Strips
+----------
+
+A matrix is stored as strips of 64 columns. Strip s covers columns 64s
+to 64s+63 and has arrays of its own at BASE + s x STRIDE for row
+pointers, column indices and values.
+
+=============== ============ ==================================================
+Array           Element      Content
+=============== ============ ==================================================
+Row pointers    32 bits      entry 0 and one entry after each row, as entry
+                             indices into the strip's own index array
+Column indices  16 bits      absolute column of each entry, rows in order
+Values          16 bits      one element for each entry
+=============== ============ ==================================================
+
+Each strip holds 16 x bands rows. The entries of row r are those from
+row pointer r up to, but not including, row pointer r+1. Entry 0 of the
+index and value arrays is entry 0 of the strip, so the first row pointer
+is normally zero. Entries before the first row pointer are skipped.
+
+5.2 Blocked-sparse strips
+-------------------------
+
+A blocked-sparse strip has one row pointer for each block row of four
+rows, a column index for each 4x4 block that holds the absolute column
+of its first column, and 16 values for each block in row-major order.
+Value entry 16n is the first element of block n.
+
+5.3 Malformed entries
+---------------------
+
+An entry is dropped and counted when its column is outside the strip or
+not above the highest in-strip column that its row has had so far. A
+block is dropped and counted when its column is outside the strip, not a
+multiple of four or not above the row's previous block. A row whose end
+pointer is below its start pointer is taken as empty and counted once.
+The job still delivers every panel, and DONE_JOB bit 11 is set.
+
+5.4 Dense layout for compress
+-----------------------------
+
+Row r of the dense matrix starts at DENSE_BASE + r x DENSE_PITCH, and
+strip s of that row is the 128 bytes at offset 128s, element c at byte
+2c. An element is dropped by compress when its magnitude bits are zero
+(mask 0x7FFF for BF16, 0x7F7F for an FP8 pair).
+
+5.5 Compress output
+-------------------
+
+Compress writes strip s's row pointers, column indices and values at the
+same addresses that an expand job would read them from, with the first
+row pointer zero. Writes cover only the bytes written, through
+``cwr_strb``. The last write of a strip has ``cwr_last`` set.
+
+6 Tile ports
+============
+
+6.1 Bands and beats
+-------------------
+
+A job on tile port k delivers its strips in pairs, strip 2j and 2j+1,
+band by band, pair after pair. Each ``tileK_req`` handshake asks for the
+next band. A band is 64 beats, and beat 4r + t holds row r of tile t,
+with strip 2j in bits 255:0 and strip 2j+1 in bits 511:256. Element c of
+a tile row is in bits 16c+15:16c of its half. A transposed job sends
+column r of tile t in beat 4r + t. When a job has an odd number of
+strips the last band's high half is zero. ``tileK_last`` marks beat 63,
+and ``tileK_tag`` carries the job identifier and the band's number on
+this port within the job, counting from zero.
+
+6.2 Credits and latency
+-----------------------
+
+The port holds a credit count that starts at CREDIT_DEPTHk, spends one
+credit for each beat and gains one for each ``tileK_credit`` pulse, and
+never passes CREDIT_DEPTHk. No beat is sent at zero credits. Requests may
+be made ahead of the engine's need, and up to four are held. With the
+band converted and credits available, the first beat of a band leaves
+the port at most 14 cycles after the request handshake.
+
+Bands without a request wait in the slices, which then stop converting
+once their dense banks are full. Beats of one band may have gaps.
+
+7 Resets
+========
+
+A core reset alone (``rst_n`` low) drops running and queued jobs,
+empties the descriptor queue and sets IRQ_STATUS bit 2 and STATUS bit
+2. No NoC, tile or write port drives a valid or accepts a transfer until
+the reset has passed through its pipeline. On release the AHB side sends
+every CREDIT_DEPTHn again as a configuration entry, and doorbell writes
+get an ERROR response until that resend is done (STATUS bit 3). The NoC
+router and the engines must be reset with ``rst_n``, since responses and
+credits in flight are lost.
+
+An AHB reset alone (``hresetn`` low) returns every register to its reset
+value and empties the descriptor queue. The core's copies of the credit
+depths are kept until software writes CREDIT_DEPTHn again, so that a
+running port never sees its depth change. Running jobs finish and deliver their data, but their
+completions are not reported. A transfer in the first ``hclk`` cycle
+after ``hresetn`` rises is accepted.

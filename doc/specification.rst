@@ -1,0 +1,371 @@
+.. ------------------------------------------------------------------
+.. specification.rst  Lovcen-SFC block specification
+.. ------------------------------------------------------------------
+
+=============================
+Lovcen-SFC specification
+=============================
+
+1 Function
+==========
+
+Lovcen-SFC converts sparse operands into dense 16x16 tiles for the
+accelerator's engines, and dense results back into compressed rows. An
+element is 16 bits, one BF16 value or a pair of FP8 values, and expansion
+moves elements unchanged. Eight identical slices (``sfc_slice``,
+instances ``u_slice0`` to ``u_slice7``) do the conversion. The top
+(``lovcen_sfc``) holds the AHB-Lite registers, the descriptor queue and
+its clock crossings, the dispatcher, two NoC read interfaces, four tile
+port concentrators and the compressed write concentrator. Ports,
+registers and operand formats are given in the Lovcen-SFC interface
+document, which this specification does not repeat.
+
+The operations are listed below.
+
+=========================== ====================================================
+Operation                   Result
+=========================== ====================================================
+Expand compressed rows      Dense tiles on one tile port, strips in pairs
+Expand blocked-sparse       As above, from 4x4 blocks
+Transposed expansion        As above, each tile sent column by column
+Compress                    Compressed-row arrays of a dense matrix on cwr
+=========================== ====================================================
+
+A panel is 16 rows of one strip, which is four tiles side by side. A
+slice owns whole strips, works down each strip panel by panel and emits
+one tile row (256 bits) a cycle. The two slices behind a tile port work
+side by side under common send strobes, so that each 512-bit beat joins
+their rows for the same band, row and tile.
+
+2 Sizing parameter
+==================
+
+``WINDOW_DEPTH`` sets the staging window of each slice, from 24 to 48
+entries, planned at 32. It is a parameter of ``sfc_slice`` with no
+override at the top.
+
+3 Slice
+=======
+
+3.1 Ports
+---------
+
+Every slice port is registered inside the slice next to its pin. The
+handshakes across the slice boundary are pushes against credits, so that
+no handshake signal is used in the cycle that it arrives.
+
+================== === ===== =================================================
+Port               Dir Width Function
+================== === ===== =================================================
+clk                in  1     Core clock
+rst                in  1     Synchronous reset, active high, from the top's
+                             reset pipeline
+cmd_valid          in  1     Push of one strip assignment
+cmd_ready          out 1     Level, high when the slice holds fewer than two
+                             strips and is out of reset
+cmd_data           in  149   Strip assignment, ``strip_cmd_t`` of ``sfc_pkg``
+rd_valid           out 1     Push of one NoC read request
+rd_credit          in  1     One request slot freed in the NoC interface
+rd_addr            out 26    Beat address
+fill_valid         in  1     One quarter of a response beat
+fill_part          in  2     Which quarter, 0 for bits 127:0 of the beat
+fill_data          in  128   Response data
+fill_err           in  1     The response beat was an error
+pnl_strobe         in  1     Send one tile row
+pnl_add            out 7     Tile rows made ready in this cycle
+out_valid          out 1     Tile row, OUT_LATENCY cycles after its strobe
+out_data           out 256   Tile row, or a compressed word in bits 127:0
+out_cw_valid       out 1     Push of one compressed word
+out_cw_credit      in  1     One compressed word slot freed
+out_cw_addr        out 28    Byte address bits 31:4 of the compressed word
+out_cw_strb        out 16    Byte enables of the compressed word
+out_cw_last        out 1     Last compressed word of the strip
+stat_busy          out 1     The slice holds a strip
+stat_done          out 1     One cycle when a strip has finished
+stat_errors        out 16    Malformed entries of the strip, with stat_done
+stat_noc_err       out 1     The strip saw a NoC error, with stat_done
+stat_panel         out 1     One cycle when a panel's scatter has finished
+stat_scatter       out 8     Scatter cycles of that panel, saturated, with
+                             stat_panel
+scan_en            in  1     Scan shift enable
+scan_in            in  2     Scan chain inputs
+scan_out           out 2     Scan chain outputs
+================== === ===== =================================================
+
+The slice may push a read request while it holds a request credit. It
+starts with RD_CREDITS credits and gains one for each ``rd_credit``
+pulse. Compressed words work alike with CW_CREDITS and
+``out_cw_credit``. The dispatcher pushes a strip only while it counts
+fewer than two strips in the slice, counting pushes against
+``stat_done`` pulses, and ``cmd_ready`` guards the slice's reset.
+
+Responses reach a slice in the order of its requests. A response beat
+arrives as four consecutive ``fill_valid`` cycles with ``fill_part`` 0 to
+3. The slice records the kind of each request in order, so no tag
+travels with the data. An error beat arrives with ``fill_err`` on all
+four quarters and zero data.
+
+3.2 Pipeline
+------------
+
+The units of a slice are listed in data-flow order.
+
+=================== ==========================================================
+Unit                Function
+=================== ==========================================================
+Descriptor          Holds the running and the queued strip, fetches row
+                    pointers, walks them band by band and issues the
+                    sequential index and value reads (and, for compress,
+                    dense row reads) into reserved space
+Row-pointer buffer  256 x 32 single-port memory behind a 32-entry staging
+                    register that drains one pointer a cycle
+Index, value banks  64 x 256 single-port memories, each a FIFO of 16-entry
+                    words of its stream, reading one word ahead into an
+                    output register
+Staging window      WINDOW_DEPTH entries of column and value, filled a word
+                    at a time, with a log shifter that presents 16 entries
+                    from the read pointer
+Segment advance     Counts the presented entries that belong to the current
+                    pair-row and adds the count to the read pointer in the
+                    same cycle
+Prefix              16-lane parallel prefix over nonzero flags
+Scatter crossbar    Sends each lane to its dense bank and half-word
+Dense banks         16 two-port 32 x 46 register files holding four tiles
+Read and unskew     Reads one pair-row every two cycles, undoes the skew and
+                    sends its two tile rows on out_data
+Compaction          For compress, places each tile row's nonzeros by the
+                    prefix, merges them into 16-entry words and emits the
+                    row pointers, indices and values as compressed words
+=================== ==========================================================
+
+3.3 Reads and reserved space
+----------------------------
+
+A slice asks for a beat only into space that is free for it. Row
+pointers are read one beat (16 pointers) at a time, with up to two beats
+outstanding, into a 32-entry staging register that drains into the
+row-pointer buffer at one pointer a cycle. Index and value beats (32
+entries, two bank words) are asked for only while the bank has two free
+words for each beat outstanding. With 16 bank words of index read ahead,
+a slice covers a round trip of 100 cycles at 20% density. Requests of
+the four kinds are taken in a fixed rotation among those that have
+space.
+
+The index and value banks are single-port. A pending fill write (two
+quarters make one 256-bit word) takes the port ahead of a read, and the
+read waits one cycle. Because fill quarters come four in a row, a bank
+sees at most two writes in four cycles.
+
+3.4 Staging window and segment advance
+--------------------------------------
+
+The window holds the next WINDOW_DEPTH entries of the strip in order.
+Its log shifter presents 16 entries from the read pointer, with a valid
+flag for each lane that holds an entry of the current row. The segment
+advance writes a panel row as two pair-rows: pair-row 0 holds tiles 0
+and 1 (strip columns 0 to 31), pair-row 1 holds tiles 2 and 3 (columns
+32 to 63).
+
+For pair-row 0 the advance is the index of the first presented lane
+whose column is at or past the strip's column 32, or that lies beyond
+the row's end, and 16 if there is none. For pair-row 1 the advance is
+the number of presented lanes up to the row's end, so pair-row 1 ends
+only at the row's end. The read pointer grows by the advance in the
+same cycle. A pair-row with more than 16 entries takes a cycle for each
+16. Pair-row 0 always takes at least one cycle, even when empty, so
+that it is written with zeros.
+
+Lanes that the advance consumes are checked one cycle later. A lane is
+written when its column lies in the pair-row's half of the strip and is
+above the highest in-strip column that the row has had before it.
+Otherwise it is dropped and counted as malformed. That order check uses
+a running maximum that restarts at each row, so one bad column never
+stalls the rest of the strip.
+
+Blocked-sparse strips take one block a cycle from the index window and
+one value word a cycle from the value bank.
+
+3.5 Dense bank map
+------------------
+
+Element (r, c) of tile t, with r and c from 0 to 15, is held in bank
+b = (c mod 16) XOR f(r), at address 16(t div 2) + r, in half t mod 2,
+where f(r) = 4(r mod 4) + (r div 4). Half 0 is bits 15:0 of the word
+and half 1 bits 31:16. Bits 45:32 are written as zero and never read.
+
+A pair-row (row r of tiles 2u and 2u+1), a tile column and an aligned
+4x4 block each touch every bank at most once, so pair-row writes,
+pair-row reads, column reads and block writes never collide.
+
+3.6 Scatter and the pair-row queue
+----------------------------------
+
+The 32 pair-rows of the banks form a queue in emission order, pair-row
+k = 2r + u at address 16u + r. Scatter writes a pair-row only when the
+queue has room for it. The first write of a pair-row is full, with
+zeros in every element that no lane carries, and later writes go
+through the write mask. When a pair-row ends, the slice adds two to
+``pnl_add``. Read and unskew frees a pair-row once both its tile rows
+have been sent, so the next panel's pair-row can be written as soon as
+the current one has been read.
+
+Blocked-sparse expansion writes one block a cycle. A block row (rows
+4i to 4i+3) takes eight pair-rows of queue room, and ``pnl_add`` grows
+by 16 when it ends. A 16-bit presence map for each block row makes
+absent blocks read as zero.
+
+Transposed expansion writes the whole panel before any column is read
+and adds 64 to ``pnl_add`` when the panel ends. The next panel waits
+until all 64 columns have been sent, so a transposed job runs at about
+two thirds of the untransposed rate.
+
+Compress writes each dense row from ``fill_data``, eight elements a
+quarter, through the write mask.
+
+3.7 Read, unskew and output
+---------------------------
+
+A send strobe asks for the next tile row in the band's order (beat
+4r + t). Strobes for tiles 0 and 2 read a pair-row from all 16 banks;
+strobes for tiles 1 and 3 take the second half of the same read. The
+tile row appears on ``out_data`` exactly OUT_LATENCY (4) cycles after the
+strobe is seen at the slice's pin, with ``out_valid``. The concentrator
+sends strobes only against rows that ``pnl_add`` has reported.
+
+3.8 Compaction
+--------------
+
+For compress the slice reads the panel back one tile row a cycle,
+computes each lane's position from the prefix of nonzero flags, and
+appends the nonzeros with their absolute columns to the row's run. Full
+16-entry words of indices and of values are sent as two compressed
+words each (128 bits, eight entries). At each row end the row pointer
+(the strip's running entry count) is added to a four-pointer word. At
+the strip's end, partial words are sent with byte enables, and the last
+word carries ``out_cw_last``. The slice reports the strip done once its
+last compressed word has been pushed.
+
+Compaction stalls the panel reads while it has no compressed word
+credit.
+
+4 Top
+=====
+
+4.1 Units
+---------
+
+The top's units are listed below.
+
+========================== =================================================
+Unit                       Function
+========================== =================================================
+AHB-Lite registers         Register map, doorbell, hclk side of the
+                           descriptor queue and of the completion queue
+Descriptor queue           Asynchronous FIFO of four entries, hclk to clk
+Completion queue           Asynchronous FIFO of four entries, clk to hclk
+Dispatcher                 Splits jobs into strips, pushes strip assignments,
+                           tracks completion, discards orphaned completions
+NoC interface 0, 1         Request rotation, response steering, holding
+                           registers
+Concentrator 0 to 3        Credits, tile requests, send strobes, beat
+                           assembly, compressed word forwarding
+Compressed write           Merges compressed words into 64-byte writes and
+concentrator               tracks write responses
+Reset pipeline             rst_n synchronizer and its pipeline to the slices
+========================== =================================================
+
+4.2 NoC interfaces
+------------------
+
+NoC port 0 serves slices 0, 1, 3 and 4, and port 1 serves slices 2, 5,
+6 and 7. Each slice has a request queue of RD_CREDITS entries in its
+interface. The interface issues one request a cycle, taking the
+requesting slices in rotation, and records each request's slice in a
+queue of 64 entries, so no more than 64 requests are outstanding on a
+port. A response goes to its slice's 512-bit holding register, which
+feeds ``fill_`` for four cycles. ``nocN_rsp_ready`` is low while the
+holding register of the head response's slice is still feeding, so a
+holding register is never written while full.
+
+4.3 Concentrators
+-----------------
+
+Tile port k is fed by slices k and k+3 for k = 0 to 2, and port 3 by
+slices 6 and 7. The lower-numbered slice of a pair carries strip 2j.
+Each concentrator counts the rows that each slice has reported ready,
+its credits and its held tile requests. It sends a strobe to both slices
+together when both have a row ready (or only one slice is in the job's
+last band of an odd strip count), a band is requested and a credit is
+available, and registers the joined beat that returns. Compressed words
+from its two slices are forwarded at 128 bits a cycle to the compressed
+write concentrator.
+
+4.4 Compressed write concentrator
+---------------------------------
+
+The compressed write concentrator gathers each slice's consecutive words
+of one 64-byte line into a beat, and sends it when the line changes, the
+line is full, the strip ends or the gather has waited 16 cycles. Each
+write's job is recorded in order, and a compress job completes when all
+its strips are done and the responses to all its writes have arrived. A
+response with ``cwr_rsp_err`` marks the job's write error.
+
+4.5 Dispatcher
+--------------
+
+The dispatcher takes jobs from the descriptor queue in order. For an
+expand job on port k it pushes strip 2j to the pair's lower slice and
+strip 2j+1 to the upper slice, for j from 0, and tells the concentrator
+the job's identifier, bands and strip count. For a compress job it
+pushes each strip to the next slice that holds fewer than two strips.
+It sums each job's malformed entries, panels and scatter cycles from the
+slices' status, and sends a completion entry to the hclk side when the
+job ends.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below. SDC clock names equal the port names.
+
+======= ============= =============== ================================
+Clock   Function mode Shift mode      Uncertainty (hold, setup)
+======= ============= =============== ================================
+clk     1.000 ns      10.0 ns         5 ps, 30 ps
+hclk    2.500 ns      10.0 ns         5 ps, 30 ps
+======= ============= =============== ================================
+
+The two clocks are asynchronous. Crossings use the two asynchronous
+FIFOs, with Gray-coded pointers through two-flop synchronizers, and
+synchronized reset status. Each crossing path is bounded by a maximum
+delay of one core period.
+
+5.2 Resets
+----------
+
+Every functional flop has a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. ``rst_n`` passes a synchronizer with
+asynchronous assertion and synchronous release, which ``test_mode``
+bypasses, and then a pipeline of registers to the slices and the core
+units. ``hresetn`` is released on an ``hclk`` edge by the system, so it is
+a synchronous input that resets the AHB side directly.
+
+Each half of each FIFO is reset by its own domain's reset and by the
+other domain's reset synchronized into it. The dispatcher reads the
+descriptor queue only when both halves are out of reset. The reset
+behaviour seen at the ports is given in the interface document.
+
+When the clk side sees the AHB reset, the dispatcher marks every job
+then running as orphaned. An orphaned job runs to its end, but its
+completion entry is discarded.
+
+5.3 Modes
+---------
+
+The modes are ``func`` (scan_en 0, test_mode 0) and ``shift`` (scan_en 1,
+test_mode 1). Clock gates are ICGx1 cells behind a wrapper, one a unit
+enable plus those that synthesis infers, with their test enable tied to
+``scan_en``. Each slice has two chains. The top has 20 chains, none longer
+than 4,000 flops, and no chain ends on a synchronizer's first stage.
