@@ -146,10 +146,10 @@ pointers are read one beat (16 pointers) at a time, with up to two beats
 outstanding, into a 32-entry staging register that drains into the
 row-pointer buffer at one pointer a cycle. Index and value beats (32
 entries, two bank words) are asked for only while the bank has two free
-words for each beat outstanding. With 16 bank words of index read ahead,
-a slice covers a round trip of 100 cycles at 20% density. Requests of
-the four kinds are taken in a fixed rotation among those that have
-space.
+words for each beat outstanding. At 20% density a slice uses 3.2
+entries of each stream a cycle, so a round trip of 100 cycles needs 20
+words of each bank in flight, against 64 words held. Requests of the
+four kinds are taken in a fixed rotation among those that have space.
 
 The index and value banks are single-port. A pending fill write (two
 quarters make one 256-bit word) takes the port ahead of a read, and the
@@ -369,3 +369,46 @@ test_mode 1). Clock gates are ICGx1 cells behind a wrapper, one a unit
 enable plus those that synthesis infers, with their test enable tied to
 ``scan_en``. Each slice has two chains. The top has 20 chains, none longer
 than 4,000 flops, and no chain ends on a synchronizer's first stage.
+
+6 Budgets
+=========
+
+6.1 Tile port latency
+---------------------
+
+The latency from a tile request accepted at the port to the first beat
+at the port is given below for the far slice of a pair, with the band
+converted and credits available.
+
+============================================== ======
+Stage                                          Cycles
+============================================== ======
+Port input register and concentrator strobe    2
+Transport to the slice, over an upper slice    1
+Slice input register                           1
+Dense bank read and read register              2
+Unskew and slice output register               1
+Transport and concentrator output register     2
+Total, against 14                              9
+============================================== ======
+
+6.2 NoC bandwidth
+-----------------
+
+At 20% density the eight slices need 8 x 16 x 0.2 x 4 = 102.4 bytes a
+cycle of indices and values, and 8 x 17 x 4 / 64 = 8.5 bytes a cycle of
+row pointers. That is 1.73 beats a cycle against the two ports' 2.0. A
+slice needs 0.217 beats a cycle, and its fill path takes 0.25, a margin
+of 15%.
+
+Each row-pointer beat serves one panel, that is 64 cycles of output.
+With two beats outstanding and 16 cycles to drain a beat, a round trip
+of up to 110 cycles keeps the row-pointer buffer ahead.
+
+6.3 IR drop
+-----------
+
+The drops of a slice and of the top add, so the 2% limit is shared out
+as 0.5% for a slice and 1.4% for the top. Macro power is taken as 2 mW
+for each 64x256, 0.5 mW for each 256x32 and 0.3 mW for each 32x46
+memory, 9.3 mW a slice.

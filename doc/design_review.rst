@@ -1,0 +1,90 @@
+.. ------------------------------------------------------------------
+.. design_review.rst  Review findings against the plan
+.. ------------------------------------------------------------------
+
+============================
+Lovcen-SFC design review
+============================
+
+1 Scope
+=======
+
+The architecture plan was reviewed against the requirements before any
+design work, by working concrete cases through it. A second review of the
+plan followed with six more cases. Every finding that held for the plan
+is listed below with the fix that the specification now carries and the
+testbench run or layout run that covers it. Run names are those of the
+testbench's test plan.
+
+2 Findings
+==========
+
+The findings of both reviews are listed below. Severity is high where the
+case loses or corrupts data, or hangs, and medium where it costs
+throughput, margin or an estimate.
+
+==== ======== ================================== ================================== ==============================
+Id   Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ==============================
+D1   high     4-beat reads held a NoC port's     Single-beat reads, in-order        Run workload (two jobs a NoC
+              response channel for 13 cycles,    responses, rotation among          port, random latency),
+              so a port moved 0.29 to 0.48 of    requesting slices                  FIGURE rows_per_kcycle
+              the 0.87 beats a cycle needed
+D2   high     A pair-row of 17 entries in        One cycle for each 16 entries of   Run edge (pair-rows of 16, 17,
+              columns 0 to 31 either zeroed the  a pair-row, the first write full   32 entries, a dense panel)
+              first 16 or wrote the 17th into    and later ones masked
+              tile 3
+D3   high     A 4-beat row-pointer read gave 64  One beat at a time into a staging  Run edge (tall strip with
+              pointers in 16 cycles into a       register that drains one pointer   empty bands)
+              buffer that takes 16               a cycle
+D4   medium   Handing the port to the partner    Both slices of a pair stream in    Runs workload and credits
+              slice left 7 idle cycles in 32     lockstep under common strobes
+D5   medium   A 4-cycle window refill made a     Index and value banks read one     Run workload, scatter cycles
+              20% panel's scatter take 50 to 55  word ahead                         from DONE_SCATTER
+              of its 64 cycles
+D6   high     An AHB reset alone left stale      Each FIFO half reset by both       Run ahb_reset
+              FIFO entries, so jobs 2 to 4 ran   domains' resets, read only when
+              again                              both are out of reset
+D7   high     An AHB reset alone returned a      Credit depths held in the clk      Run ahb_reset
+              running port's credit depth to     domain under rst_n alone
+              its reset value, and the port
+              stalled
+D8   high     With hresetn through a             hresetn is a synchronous hclk      Runs ahb_reset and core_reset
+              synchronizer, a write in the first input of the AHB logic
+              cycle after release was lost
+D9   high     The top channel held 1,575 tracks  256-bit slice outputs, 128-bit     Top global route, own channel
+              against 2,837 wires                compressed words, a 50 um channel  track script (not yet run)
+D10  medium   Slices 0 to 2's clock crossed      Those clocks run along the band    Top sign-off electrical check
+              200 um of unbuffered M7, 85 to     channel with buffers               (not yet run)
+              140 ps of slew against 80
+D11  medium   The top's registers alone come to  Top estimate raised to about       First synthesis, runs table
+              about 14,000 cells                 19,000, settled by synthesis
+D12  medium   A column of 64 or more left the    The entry is dropped and counted   Run malformed
+              read pointer stuck and zeroed the
+              rest of the strip
+R1   high     A lone requesting slice waited     Rotation among requesting slices,  Run noc (one-strip compress,
+              forever under the one-in-four      rsp_ready low while the head       responses back to back after a
+              rule, and spacing requests let     response's holding register is     long delay)
+              bunched responses overwrite a      still feeding
+              holding register
+R2   high     After column 70 in row {3, 70},    Pair-row 1 ends only at the row's  Run malformed ({3, 70} then
+              every later row of the strip came  end, and order is checked against  {5}, and {40, 5, 6})
+              out as zeros, and in {40, 5, 6}    the row's highest in-strip column
+              the 6 landed at column 38
+R3   high     A core reset alone dropped a       The AHB side resends every credit  Run core_reset (depth 16 set
+              programmed credit depth of 16      depth after a core reset, and      before the reset)
+              while the register still showed    refuses doorbells until then
+              it, so 64 beats could go into 16
+              places
+R4   medium   One outstanding row-pointer beat   Two row-pointer beats outstanding  Run workload (latency up to
+              and 16 cycles of drain limit the   into a 32-entry staging register,  100 cycles)
+              round trip to 48 cycles, and 100   full rate up to 100 cycles of
+              cycles gives 4.4 rows a cycle      round trip
+R5   high     A compress job was reported done   Completion only after the last     Run compress (responses held
+              from the slices while its writes   write response, with the write     80 cycles)
+              were still unanswered, and a       error in the job's status
+              write error was never reported
+R6   high     After an AHB reset alone, an old   Jobs running at the AHB reset are  Run ahb_reset
+              job's completion was taken for a   marked orphaned in the clk domain
+              new job's with the same number     and their completions discarded
+==== ======== ================================== ================================== ==============================
