@@ -11,10 +11,12 @@ Lovcen-SFC design review
 
 The architecture plan was reviewed against the requirements before any
 design work, by working concrete cases through it. A second review of the
-plan followed with six more cases. Every finding that held for the plan
-is listed below with the fix that the specification now carries and the
-testbench run or layout run that covers it. Run names are those of the
-testbench's test plan.
+plan followed with six more cases (R1 to R6). The specification changed
+the plan's slice handshakes, completion and reset rules, and those
+changes were reviewed in the same way before the RTL was integrated (S1
+to S11). Every finding is listed below with the fix that the
+specification now carries and the testbench run or layout run that
+covers it. Run names are those of the testbench's test plan.
 
 2 Findings
 ==========
@@ -87,4 +89,41 @@ R5   high     A compress job was reported done   Completion only after the last 
 R6   high     After an AHB reset alone, an old   Jobs running at the AHB reset are  Run ahb_reset
               job's completion was taken for a   marked orphaned in the clk domain
               new job's with the same number     and their completions discarded
+S1   high     A 64-entry NoC order queue allows  Order queue of 128 entries         Run workload (latency up to
+              64 requests outstanding, which at                                     100 cycles)
+              0.87 beats a cycle covers only 74
+              cycles of round trip
+S2   high     In row {70, 5} the out-of-strip 70 Pair-row 0 ends only at an         Run malformed ({70, 5})
+              ended pair-row 0, so the good 5    in-strip column of the upper
+              was taken by pair-row 1 and        half or at the row's end
+              dropped
+S3   high     A strip counted as done when its   A strip is done on the response    Run compress (cwr_ready held
+              last word was pushed, so with      to its last write                  low, responses held back)
+              cwr_ready held low the job
+              completed before its last write
+S4   high     An AHB reset then a core reset     Doorbells refused after an AHB     Run ahb_reset
+              resent the register's reset depth  reset until all four depths are
+              of 32 to a port whose engine holds written
+              16
+S5   high     After an AHB reset an orphaned     STATUS bit 4 shows orphans, and    Run ahb_reset
+              job's bands could be taken for a   doorbells are refused while they
+              resubmitted job with the same tag  run
+S6   high     Raising a credit depth never took  The count moves by the depth's     Run credits
+              effect, since the count is capped  change, and a depth of zero is
+              at the old depth, and a depth of   refused
+              zero hung the port
+S7   high     An empty pair-row 1 was never      Every pair-row takes at least one  Run edge
+              written and kept the previous      cycle with a full first write
+              panel's data
+S8   medium   Tag, scatter sum, jobs in flight,  Each field's wrap or saturation    Interface register map
+              dense pitch and error counts were  is stated, and out-of-range jobs
+              narrower than the largest job      are refused
+S9   medium   Row-pointer slots free 26 cycles   Round trip limit stated as 100     Run workload
+              after the round trip, so 110       cycles
+              cycles fell behind
+S10  medium   A depth write waited behind a job  Depth entries are taken in queue   Run credits
+              that waited for its port, unlike   order, and the interface says so
+              the stated next-band rule
+S11  medium   A completion overwrote DONE_*      Completion queue shown in DONE_*,  Runs csr and compress
+              while software read them           taken by a write to DONE_JOB
 ==== ======== ================================== ================================== ==============================

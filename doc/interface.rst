@@ -67,8 +67,9 @@ irq            out 1     Interrupt, level, active high
 
 Every OKAY transfer completes with no wait state. An ERROR response takes
 the usual two cycles. A transfer with ``hsize`` other than word, or to an
-address outside the register map, gets an ERROR response and has no
-effect.
+offset that the register map does not list, gets an ERROR response and
+has no effect. A write to a read-only register gets an OKAY response and
+has no effect, and DOORBELL reads as zero.
 
 2.3 NoC read ports
 ------------------
@@ -91,8 +92,8 @@ noc0_rsp_err      in  1     Error response, data is not used
 The router must return a port's responses in request order. The converter
 holds ``noc0_rsp_ready`` low while the slice that the head response
 belongs to is still taking its previous beat, so responses may arrive
-back to back at any latency. Full throughput needs a round trip of 100
-cycles or less.
+back to back at any latency. Each port keeps up to 128 requests
+outstanding. Full throughput needs a round trip of 100 cycles or less.
 
 2.4 Tile output ports
 ---------------------
@@ -107,7 +108,7 @@ tile0_req_ready   out 1     Request accepted when both are high
 tile0_valid       out 1     Beat valid, one beat a credit
 tile0_data        out 512   Beat, low strip in bits 255:0
 tile0_last        out 1     Last beat of a band
-tile0_tag         out 16    Job identifier in bits 15:12, band sequence in 11:0
+tile0_tag         out 16    Job identifier in bits 15:12, band number in 11:0
 tile0_credit      in  1     One beat of engine buffer freed
 ================= === ===== ==========================================
 
@@ -142,8 +143,10 @@ Offset Name            Type Fields
 0x000  ID              RO   0x5FC0_0100
 0x004  CTRL            RW   bit 0 interrupt on job done, bit 1 interrupt on error
 0x008  STATUS          RO   bit 0 a job is queued or running, bit 1 descriptor
-                            queue full, bit 2 core in reset, bit 3 configuration
-                            resend pending, bits 11:8 jobs in flight
+                            queue full, bit 2 core in reset, bit 3 credit depths
+                            not yet written or resend pending, bit 4 jobs from
+                            before an AHB reset still running, bits 11:8 jobs
+                            in flight, saturated at 15
 0x00C  IRQ_STATUS      W1C  bit 0 job done, bit 1 job error, bit 2 core reset
                             seen
 0x010  JOB_OP          RW   bits 1:0 operation, bit 2 transposed, bits 5:4 tile
@@ -162,21 +165,25 @@ Offset Name            Type Fields
 0x044  CREDIT_DEPTH1   RW   as CREDIT_DEPTH0 for port 1
 0x048  CREDIT_DEPTH2   RW   as CREDIT_DEPTH0 for port 2
 0x04C  CREDIT_DEPTH3   RW   as CREDIT_DEPTH0 for port 3
-0x050  DONE_COUNT      RO   jobs completed since the AHB reset
-0x054  DONE_JOB        RO   bits 3:0 last completed job identifier, bit 8 error,
-                            bit 9 NoC error, bit 10 write error, bit 11 malformed
-                            entries seen
-0x058  DONE_ERRORS     RO   malformed entries dropped by the last completed job
-0x05C  DONE_PANELS     RO   panels scattered by the last completed job
-0x060  DONE_SCATTER    RO   bits 15:0 scatter cycles, sum over the job's panels
-                            divided by 16, bits 23:16 longest panel's scatter
-                            cycles, saturated at 255
+0x050  DONE_COUNT      RO   completions taken from DONE_JOB since the AHB reset
+0x054  DONE_JOB        RW   oldest completion not yet taken: bits 3:0 job
+                            identifier, bit 8 error, bit 9 NoC error, bit 10
+                            write error, bit 11 malformed entries seen, bit 31
+                            valid; any write takes the completion
+0x058  DONE_ERRORS     RO   malformed entries dropped by that job, saturated
+0x05C  DONE_PANELS     RO   panels scattered by that job, saturated
+0x060  DONE_SCATTER    RO   bits 15:0 scatter cycles summed over the job's
+                            panels and divided by 16, bits 23:16 longest
+                            panel's scatter cycles, each saturated
 ====== =============== ==== ===================================================
 
-Bases and strides must be multiples of 64 bytes, and bits 5:0 of those
-registers read as zero. Operation codes are 0 for expansion of compressed
-rows, 1 for expansion of blocked-sparse strips and 2 for compress; code 3
-is refused at the doorbell with an ERROR response.
+Bases, strides and DENSE_PITCH must be multiples of 64 bytes, and bits
+5:0 of those registers read as zero. DENSE_PITCH bits 31:26 must be
+zero. Operation codes are 0 for expansion of compressed rows, 1 for
+expansion of blocked-sparse strips and 2 for compress. The transposed bit
+applies to both expansions and is ignored by compress, as is the tile
+port. The doorbell refuses operation code 3, zero strips, zero bands and
+a DENSE_PITCH with bits 31:26 set, with an ERROR response.
 
 4 Jobs
 ======
@@ -186,16 +193,22 @@ is refused at the doorbell with an ERROR response.
 
 Software writes the staging registers and then DOORBELL. The write to
 DOORBELL gets an OKAY response and queues the job when the descriptor
-queue has room, the core is out of reset and no configuration resend is
-pending. Otherwise it gets an ERROR response, and nothing is queued. The
-descriptor queue holds four entries. Staging registers may be rewritten
-as soon as the doorbell write has completed, because the job is copied
-into the queue.
+queue has room, the core is out of reset, STATUS bits 3 and 4 are clear
+and the job's fields are legal. Otherwise it gets an ERROR response, and
+nothing is queued. The descriptor queue holds four entries. Staging
+registers may be rewritten as soon as the doorbell write has completed,
+because the job is copied into the queue.
 
-A write to a CREDIT_DEPTHn register sends a configuration entry through
-the same queue. When the queue is full the write gets an ERROR response
-and the register keeps its old value. A new depth takes effect at the
-start of the port's next band and never changes a band in progress.
+After every AHB reset, software writes all four CREDIT_DEPTHn registers
+before the first job, and STATUS bit 3 stays set until it has. A write
+to a CREDIT_DEPTHn register sends a configuration entry through the same
+queue. When the queue is full, or the value is zero, the write gets an
+ERROR response and the register keeps its old value. The dispatcher
+takes a configuration entry in queue order, after every job queued
+before it has started. The new depth then takes effect at the start of
+the port's next band, and the credit count moves by the difference
+between the new and the old depth, so it may stay below zero until
+credits return.
 
 4.2 Order and concurrency
 -------------------------
@@ -211,13 +224,21 @@ jobs finish is free, and software tells them apart by the identifier.
 --------------
 
 A job completes when its last tile beat has been sent or, for compress,
-when the last write response has arrived. DONE_JOB, DONE_ERRORS,
-DONE_PANELS and DONE_SCATTER are then updated together, DONE_COUNT is
-incremented and IRQ_STATUS bit 0 is set, and bit 1 too if the job saw
-an error. ``irq`` is high while any IRQ_STATUS bit is set whose enable in
-CTRL is set. IRQ_STATUS bit 2 has no enable and is always visible.
+when the responses to all its writes, the last write of each strip
+included, have arrived. Completions wait in a queue of four entries.
+DONE_JOB and the registers after it show the oldest completion, and a
+write to DONE_JOB takes it, which increments DONE_COUNT and shows the
+next. When the queue is full, a finished job waits in the core until
+there is room. IRQ_STATUS bit 0 is set when a completion enters the
+queue, and bit 1 too if the job saw an error. Where a set and a clearing
+write meet in one cycle, the set wins. ``irq`` is high while any
+IRQ_STATUS bit is set whose enable in CTRL is set. IRQ_STATUS bit 2 has
+no enable and is always visible.
 
 Completions of jobs submitted before an AHB reset are never reported.
+STATUS bit 4 shows that such jobs are still running, and doorbells are
+refused until they have finished, so that no tag of an old job can be
+taken for a new one.
 
 5 Operand formats
 =================
@@ -241,7 +262,11 @@ Values          16 bits      one element for each entry
 Each strip holds 16 x bands rows. The entries of row r are those from
 row pointer r up to, but not including, row pointer r+1. Entry 0 of the
 index and value arrays is entry 0 of the strip, so the first row pointer
-is normally zero. Entries before the first row pointer are skipped.
+is normally zero. The slice reads each strip's entries once, in order.
+Entries before the first row pointer, and between one row's end and the
+next row's start pointer, are skipped. A row ends at its end pointer,
+and a row whose end pointer lies below the position already reached is
+empty and counted once as malformed.
 
 5.2 Blocked-sparse strips
 -------------------------
@@ -257,9 +282,9 @@ Value entry 16n is the first element of block n.
 An entry is dropped and counted when its column is outside the strip or
 not above the highest in-strip column that its row has had so far. A
 block is dropped and counted when its column is outside the strip, not a
-multiple of four or not above the row's previous block. A row whose end
-pointer is below its start pointer is taken as empty and counted once.
-The job still delivers every panel, and DONE_JOB bit 11 is set.
+multiple of four or not above the highest in-strip block column of its
+block row so far. The job still delivers every panel, and DONE_JOB bit
+11 is set. A slice counts up to 65,535 malformed entries a strip.
 
 5.4 Dense layout for compress
 -----------------------------
@@ -289,9 +314,10 @@ next band. A band is 64 beats, and beat 4r + t holds row r of tile t,
 with strip 2j in bits 255:0 and strip 2j+1 in bits 511:256. Element c of
 a tile row is in bits 16c+15:16c of its half. A transposed job sends
 column r of tile t in beat 4r + t. When a job has an odd number of
-strips the last band's high half is zero. ``tileK_last`` marks beat 63,
-and ``tileK_tag`` carries the job identifier and the band's number on
-this port within the job, counting from zero.
+strips, the high half of every band of the last strip pair is zero.
+``tileK_last`` marks beat 63, and ``tileK_tag`` carries the job
+identifier and the band's number on this port within the job, counting
+from zero and wrapping at 4,096.
 
 6.2 Credits and latency
 -----------------------
@@ -309,18 +335,26 @@ once their dense banks are full. Beats of one band may have gaps.
 7 Resets
 ========
 
-A core reset alone (``rst_n`` low) drops running and queued jobs,
-empties the descriptor queue and sets IRQ_STATUS bit 2 and STATUS bit
-2. No NoC, tile or write port drives a valid or accepts a transfer until
-the reset has passed through its pipeline. On release the AHB side sends
-every CREDIT_DEPTHn again as a configuration entry, and doorbell writes
-get an ERROR response until that resend is done (STATUS bit 3). The NoC
+A core reset alone (``rst_n`` low) drops running and queued jobs and
+their completions, empties both queues and sets STATUS bit 2 while it
+lasts. IRQ_STATUS bit 2 is set when the AHB side sees the core leave
+reset, so at power-on it is set only if ``hresetn`` rose first. No NoC,
+tile or write port drives a valid or accepts a transfer until the reset
+has passed through its pipeline, at most 8 ``clk`` cycles after
+``rst_n`` rises. On release the AHB side sends every CREDIT_DEPTHn again
+as a configuration entry, ahead of any software write, and doorbell
+writes get an ERROR response until that resend is done (STATUS bit 3). A
+CREDIT_DEPTHn write during the core reset updates the register and is
+carried by the resend. A doorbell accepted in the last few cycles before
+a core reset may be dropped or run, and that order is free. The NoC
 router and the engines must be reset with ``rst_n``, since responses and
 credits in flight are lost.
 
 An AHB reset alone (``hresetn`` low) returns every register to its reset
-value and empties the descriptor queue. The core's copies of the credit
-depths are kept until software writes CREDIT_DEPTHn again, so that a
-running port never sees its depth change. Running jobs finish and deliver their data, but their
-completions are not reported. A transfer in the first ``hclk`` cycle
-after ``hresetn`` rises is accepted.
+value and empties both queues. The core's copies of the credit depths
+are kept until software writes CREDIT_DEPTHn again, so that a running
+port never sees its depth change. Jobs running or queued in the core
+finish and deliver their data, but their completions are not reported
+(STATUS bit 4). A transfer in the first ``hclk`` cycle after ``hresetn``
+rises is accepted, and a DOORBELL there gets an ERROR response because
+the credit depths have not been written.

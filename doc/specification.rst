@@ -167,13 +167,16 @@ and 1 (strip columns 0 to 31), pair-row 1 holds tiles 2 and 3 (columns
 32 to 63).
 
 For pair-row 0 the advance is the index of the first presented lane
-whose column is at or past the strip's column 32, or that lies beyond
-the row's end, and 16 if there is none. For pair-row 1 the advance is
-the number of presented lanes up to the row's end, so pair-row 1 ends
-only at the row's end. The read pointer grows by the advance in the
-same cycle. A pair-row with more than 16 entries takes a cycle for each
-16. Pair-row 0 always takes at least one cycle, even when empty, so
-that it is written with zeros.
+whose column lies in the strip's upper half (strip columns 32 to 63), or
+that lies beyond the row's end, and 16 if there is none. Out-of-strip
+entries are therefore taken by the pair-row in progress and dropped. For
+pair-row 1 the advance is the number of presented lanes up to the row's
+end, so pair-row 1 ends only at the row's end. The read pointer grows by
+the advance in the same cycle. A pair-row with more than 16 entries
+takes a cycle for each 16. Every pair-row takes at least one cycle, even
+when empty, so that it is written with zeros. While the window holds
+fewer than 16 entries and fewer than the row's remaining entries, the
+advance waits.
 
 Lanes that the advance consumes are checked one cycle later. A lane is
 written when its column lies in the pair-row's half of the strip and is
@@ -281,8 +284,9 @@ NoC port 0 serves slices 0, 1, 3 and 4, and port 1 serves slices 2, 5,
 6 and 7. Each slice has a request queue of RD_CREDITS entries in its
 interface. The interface issues one request a cycle, taking the
 requesting slices in rotation, and records each request's slice in a
-queue of 64 entries, so no more than 64 requests are outstanding on a
-port. A response goes to its slice's 512-bit holding register, which
+queue of 128 entries, so no more than 128 requests are outstanding on a
+port. At 20% density a port needs 0.87 beats a cycle, so a round trip of
+100 cycles needs 87 requests outstanding. A response goes to its slice's 512-bit holding register, which
 feeds ``fill_`` for four cycles. ``nocN_rsp_ready`` is low while the
 holding register of the head response's slice is still feeding, so a
 holding register is never written while full.
@@ -306,9 +310,11 @@ write concentrator.
 The compressed write concentrator gathers each slice's consecutive words
 of one 64-byte line into a beat, and sends it when the line changes, the
 line is full, the strip ends or the gather has waited 16 cycles. Each
-write's job is recorded in order, and a compress job completes when all
-its strips are done and the responses to all its writes have arrived. A
-response with ``cwr_rsp_err`` marks the job's write error.
+write's job is recorded in order, and a strip of a compress job counts
+as done when the response to its last write (``cwr_last``) has arrived,
+not when the slice reports it. The job completes when all its strips
+are done in that sense. A response with ``cwr_rsp_err`` marks the job's
+write error.
 
 4.5 Dispatcher
 --------------
@@ -317,7 +323,11 @@ The dispatcher takes jobs from the descriptor queue in order. For an
 expand job on port k it pushes strip 2j to the pair's lower slice and
 strip 2j+1 to the upper slice, for j from 0, and tells the concentrator
 the job's identifier, bands and strip count. For a compress job it
-pushes each strip to the next slice that holds fewer than two strips.
+pushes each strip to the next slice that holds fewer than two strips and
+is not held by a running expand job. A slice reports rows of an expand
+strip on ``pnl_add`` only after the compressed words of an earlier
+compress strip have all been pushed, so tile rows and compressed words
+never meet on ``out_data``.
 It sums each job's malformed entries, panels and scatter cycles from the
 slices' status, and sends a completion entry to the hclk side when the
 job ends.
@@ -402,8 +412,10 @@ slice needs 0.217 beats a cycle, and its fill path takes 0.25, a margin
 of 15%.
 
 Each row-pointer beat serves one panel, that is 64 cycles of output.
-With two beats outstanding and 16 cycles to drain a beat, a round trip
-of up to 110 cycles keeps the row-pointer buffer ahead.
+A staging slot comes free about 26 cycles after the round trip (four
+fill cycles, 16 cycles of drain and the register stages), so two beats
+outstanding keep the row-pointer buffer ahead for a round trip of up to
+100 cycles.
 
 6.3 IR drop
 -----------
