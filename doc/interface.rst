@@ -291,8 +291,12 @@ block row so far. The job still delivers every panel, and DONE_JOB bit
 
 Row r of the dense matrix starts at DENSE_BASE + r x DENSE_PITCH, and
 strip s of that row is the 128 bytes at offset 128s, element c at byte
-2c. An element is dropped by compress when its magnitude bits are zero
-(mask 0x7FFF for BF16, 0x7F7F for an FP8 pair).
+2c. Compress drops an element when its bits under the mask 0x7FFF are
+zero, so a BF16 zero of either sign is dropped. A job does not say which
+format it holds, and the FP8 mask 0x7F7F would drop small BF16 values
+(0x0080 is 2 to the power -126), so an FP8 pair is dropped only when it
+is 0x0000 or 0x8000. The FP8 zero pairs 0x0080 and 0x8080 are kept as
+entries and expand back unchanged.
 
 5.5 Compress output
 -------------------

@@ -249,7 +249,10 @@ word carries ``out_cw_last``. The slice reports the strip done once its
 last compressed word has been pushed.
 
 Compaction stalls the panel reads while it has no compressed word
-credit.
+credit. A row ends on its tile 3, and the strip's last row carries both
+row end and strip end. Eight credits cover the six-cycle loop through the
+slice's pin registers and the concentrator, so a slice can push one word
+a cycle.
 
 4 Top
 =====

@@ -23,7 +23,7 @@ package sfc_pkg;
 
   // Request and compressed-word slots that a slice may fill ahead of credits.
   localparam int RD_CREDITS = 4;
-  localparam int CW_CREDITS = 4;
+  localparam int CW_CREDITS = 8;
 
   // strip assignment
   typedef struct packed {
