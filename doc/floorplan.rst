@@ -1,0 +1,231 @@
+.. ------------------------------------------------------------------
+.. floorplan.rst  Floorplan, power grid and clocks of both levels
+.. ------------------------------------------------------------------
+
+=====================
+Lovcen-SFC floorplan
+=====================
+
+1 Outline
+=========
+
+The die is an L: a W x H box with W = 1.6 H whose lower right quarter
+is left to the NoC router. It holds nine sites of one slice size in
+two bands. The short leg holds slices 0 to 2. The upper band holds
+slices 3 to 5 above them, the hub site and slices 6 and 7 above the
+notch. A top channel runs along the top edge, and a band channel
+separates the short leg from the upper band. Every slice is placed R0.
+
+.. image:: sfc_slice_placed.png
+   :alt: Placed slice, memories in light green
+
+1.1 Slice size
+--------------
+
+The slice is sized from its synthesis at 48% utilization after repair.
+The figures below come from the synthesis of 45,865 cells and 8,422
+registers.
+
+============================================ ==========
+Quantity                                     um2
+============================================ ==========
+Standard cells after synthesis               6,404
+Scan flops (0.073 um2 more for each SDFH)    614
+Repair and clock tree, 15%                   1,052
+Taps (3,205 cells)                           94
+Memories (section 2)                         5,098
+Total                                        13,262
+Core at 48%                                  27,630
+============================================ ==========
+
+The slice is 2,488 sites by 765 rows, that is 134.352 x 206.550 um
+(27,750 um2, 47.8% at the figures above). The hold and transition ECO,
+which may add up to 4% more instances, goes into the free half of the
+core. The height leaves 24 um between the large memories and the dense
+banks.
+
+1.2 Top channel
+---------------
+
+Every wire between the hub and slices 0 to 5 or concentrators 0 to 2
+crosses the hub's left edge, either in the top channel or in the band
+channel. Over the slices, M7 runs vertically and M8 carries the mesh,
+so no horizontal track crosses a slice. The wires are counted from the
+ports of the top's units.
+
+=========================================== =======
+Wires                                       Count
+=========================================== =======
+fill\_ (6 slices x 132)                     792
+rd\_ (6 x 28)                               168
+cmd\_ (149 shared, 2 a slice)               161
+stat\_ (6 x 28)                             168
+Slice and concentrator resets               9
+Compressed-word links (3 x 181)             543
+Job and tag control to concentrators 0-2    52
+AHB-Lite from the left edge                 116
+Total                                       2,009
+=========================================== =======
+
+M4 and M6 give 36.4 horizontal tracks a micron, 34 after the M6 straps,
+of which 80% (27) is taken as usable. The band channel carries about
+300 wires, which leaves 1,710 for the top channel, so it is 237 rows
+(63.99 um) tall.
+
+1.3 Die and sites
+-----------------
+
+With w and h the slice size, c the channel and t the top channel,
+W = 6w + 5c and H = 2(h + t). The upper band then starts exactly at
+the notch's upper edge, and the short leg sits below the band channel
+with a strip of t - c = 52.11 um under it. The column pitch is held to
+the 0.048 um M5 track grid, so that slice pins meet the top's tracks.
+The resulting outline is given below.
+
+========================= ============================ ==========================
+Quantity                  Value                        Grid
+========================= ============================ ==========================
+Die W x H                 865.728 x 541.080 um         16,032 sites x 2,004 rows
+W / H                     1.6000
+Notch                     x >= 432.864, y < 270.540 um
+Column pitch              146.256 um                   3,047 M5 tracks
+Channel between columns   11.904 um
+Band channel              11.880 um                    44 rows
+Top channel               63.990 um                    237 rows
+========================= ============================ ==========================
+
+The sites are listed below by their lower left corner.
+
+============= ============= =============
+Site          x (um)        y (um)
+============= ============= =============
+u_slice0      0.000         52.110
+u_slice1      146.256       52.110
+u_slice2      292.512       52.110
+u_slice3      0.000         270.540
+u_slice4      146.256       270.540
+u_slice5      292.512       270.540
+Hub           438.768       270.540
+u_slice6      585.024       270.540
+u_slice7      731.280       270.540
+============= ============= =============
+
+2 Memory placement
+==================
+
+The memories of a slice stand R0 or MY, so that their pins, which are
+all on one side, face the logic that uses them. A keep-out of 2 um,
+made by cutting the rows, surrounds every memory.
+
+======================= ===== ================================ ======
+Memory                  Count Place                            Facing
+======================= ===== ================================ ======
+fakeregfile_32x46       8     Left column, stacked from the    MY
+                              top edge down
+fakeregfile_32x46       8     Right column, stacked likewise   R0
+fakeram7_64x256 index   1     Lower left corner                MY
+fakeram7_64x256 value   1     32.4 um right of the index bank  R0
+fakeram7_256x32         1     Lower right corner               R0
+======================= ===== ================================ ======
+
+The dense banks face the scatter and read logic between the columns,
+which ends at the top edge with the out\_ registers. The index and
+value banks face each other across the window and funnel logic. The
+row-pointer buffer faces the descriptor logic beside the value bank.
+
+3 Pins
+======
+
+All slice pins are on the top edge, on M5, 8 um clear of the dense
+columns. The top's ports are placed as below.
+
+===================================== ====================================
+Ports                                 Place
+===================================== ====================================
+noc0\_, cwr\_, clk, rst_n, noc1\_     Notch's upper edge below the hub, on
+                                      alternate M5 and M7 tracks, 0.1 um
+                                      clear of the notch blockage
+tile0\_ to tile2\_                    Top edge above slices k and k + 3
+tile3\_                               Top edge above slices 6 and 7
+h\*, irq                              Left edge beside the top channel
+scan\_\*, test_mode                   Top edge above the hub
+===================================== ====================================
+
+4 Placement
+===========
+
+The notch has a placement blockage, a routing blockage on every
+routing layer and no rows, also for the first 1.08 um above it. The
+band channel, the channels between slices and the strip under the
+short leg carry soft blockages, so that only buffers are placed there
+later, and the slices keep 1.08 um of cut rows around them.
+
+The hub units (NoC interfaces, compressed-write concentrator,
+dispatcher, both FIFOs, reset synchronizer and pipeline, status
+synchronizers) are held to the hub site by a region. A gate joins the
+region when all the registers and ports that it feeds, or all those
+that feed it, belong to the hub. The concentrators and the AHB-Lite
+registers are placed freely.
+
+The placement density is 0.70 in the slice, where 0.60 spread the
+segment-advance loop over the slice and missed setup by 30 to 80 ps at
+global placement, and 0.60 at the top. Both
+levels are legalized at the end of global placement, so that taps and
+keep-outs are judged on real rows.
+
+5 Power grid
+============
+
+Both levels share VDD and VSS. The slice grid ends on M6, whose straps
+are the slice's supply pins. The top joins them from M7 and feeds the
+die from an M8 and M9 mesh under the bumps.
+
+=========== ======== ========= ========== ========================
+Layer       Width    Pitch     Level      Use
+=========== ======== ========= ========== ========================
+M1, M2      0.018    0.54      both       Rails along the rows
+M5          0.120    4.8       both       Straps, 2.4 over memories
+M6          0.288    5.12      both       Straps, slice supply pins
+M7          0.544    19.2      top        Straps over the slices
+M8, M9      1.600    50        top        Mesh, VDD and VSS 25 apart
+=========== ======== ========= ========== ========================
+
+The bumps stand at a 50 um pitch for each supply, VDD and VSS
+interleaved, each on a crossing of its own net's M8 and M9 straps. The
+M6 to M7 vias use a 0.078 um cut pitch and the M8 to M9 vias 0.114 um,
+because the default arrays break the cut spacing and wire rules.
+
+Static IR drop is shared out as 0.5% of the supply inside a slice and
+1.4% in the top, since the two drops add. The macro power that counts
+into it is 9.3 mW a slice (2 mW per 64x256, 0.5 mW per 256x32 and
+0.3 mW per 32x46 memory).
+
+6 Clocks and scan
+=================
+
+The clk root is in the hub, fed from the notch edge. It reaches
+slices 3 to 7 and the concentrators through the top channel and
+slices 0 to 2 along the band channel, so no clock net crosses a slice.
+Each slice takes clk on its top edge. hclk enters on the left edge
+with AHB-Lite. scan_en gets its own buffer tree at the clock tree
+stage.
+
+Scan flops replace the flops after the floorplan. The chains are
+stitched by location after global placement: each chain owns two
+neighbouring strips of equal flop count and runs down the first and up
+the second, so that both its ends are at the top edge. The chains are
+listed below.
+
+============ ======================================= ===============
+Chains       Content                                 Ports
+============ ======================================= ===============
+Slice 0, 1   The slice's flops                       scan_in[1:0],
+                                                     scan_out[1:0]
+Top 0 to 15  Chain 2i + j through u_slice<i> chain j scan_in[15:0]
+Top 16 to 18 The top's clk flops                     scan_in[18:16]
+Top 19       The top's hclk flops                    scan_in[19]
+============ ======================================= ===============
+
+A chain must hold at most 4,000 flops and must not end on a
+synchronizer's first stage. The reset synchronizer's two flops keep
+their asynchronous clear and stay off the chains.

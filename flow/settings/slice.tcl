@@ -1,0 +1,57 @@
+# ------------------------------------------------------------------
+# slice.tcl  Slice outline, macro, pin and grid numbers
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Sites of 0.054 um and rows of 0.270 um; core and die coincide
+set slice_sites              2488   ;# 134.352 um
+set slice_rows                765   ;# 206.550 um
+set slice_utilization        0.48
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+set macro_keepout           2.000   ;# rows cut around every macro
+set dense_top_gap           0.540   ;# top edge to the dense columns
+set window_channel         32.400   ;# index bank to value bank
+set macro_grid_y            2.160   ;# M4 track and row grid together
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set pin_layer            M5
+set pin_edge_margin         8.000   ;# keeps pins off the dense columns
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set rail_width              0.018
+set m5_strap_width          0.120
+set m5_strap_spacing        0.072
+set m5_strap_pitch          4.800
+set m5_strap_offset         1.200
+set m6_strap_width          0.288
+set m6_strap_spacing        0.096
+set m6_strap_pitch          5.120
+set m6_strap_offset         1.280
+set memory_strap_pitch      2.400
+set memory_strap_offset     0.600
+set memory_grid_halo        0.500   ;# inside the keep-out, so edge rails keep their vias
+set tap_distance           25.000
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density            0.70
+set signal_layers        M2-M6
+set clock_layers         M4-M6
+set scan_chain_count            2
+set scan_band_height       10.800
+set sync_first_stage     *_sync.stage1*

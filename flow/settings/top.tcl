@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------
+# top.tcl  Top outline, channels, pins and grid numbers
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# W x H box, W = 1.6 H, lower right quarter notched out for the router
+set die_width             865.728   ;# 16032 sites
+set die_height            541.080   ;# 2004 rows
+set channel_x              11.904   ;# column pitch on the 0.048 um M5 track grid
+set channel_y              11.880   ;# 44 rows, the band channel
+set top_channel            63.990   ;# 237 rows along the top edge
+set slice_keepout           1.080   ;# rows cut around every slice
+set notch_row_margin        1.080   ;# rows above the notch that end at its left edge
+
+# ------------------------------------------------------------------
+# Hub region
+# ------------------------------------------------------------------
+
+# Units held to the hub site
+set hub_units {
+  u_noc0 u_noc1 u_cwr u_dispatcher u_descriptor_fifo u_completion_fifo
+  u_reset_sync u_reset_pipe u_core_status_sync u_ahb_status_sync
+}
+set region_passes              64
+set region_fanout_limit        64
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set notch_pin_layers     {M5 M7}
+set notch_pin_depth         0.400   ;# pin length into the hub
+set notch_pin_gap           0.100   ;# clearance to the notch blockage
+set edge_pin_layer_v     M5
+set edge_pin_layer_h     M4
+set corner_keepout          2.000
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set rail_width              0.018
+set m5_strap_width          0.120
+set m5_strap_spacing        0.072
+set m5_strap_pitch          4.800
+set m5_strap_offset         1.200
+set m6_strap_width          0.288
+set m6_strap_spacing        0.096
+set m6_strap_pitch          5.120
+set m6_strap_offset         1.280
+set m7_strap_width          0.544
+set m7_strap_spacing        0.480
+set m7_strap_pitch         19.200
+set m7_strap_offset         4.800
+set mesh_strap_width        1.600
+set bump_pitch             50.000   ;# per supply, VDD and VSS bumps interleaved
+set bump_offset            12.500
+set m6_m7_cut_pitch         0.078
+set m8_m9_cut_pitch         0.114
+set tap_distance           25.000
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density            0.60
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set scan_band_height       10.800
+set sync_first_stage     *_sync.stage1*

@@ -1,0 +1,336 @@
+# ------------------------------------------------------------------
+# 2_pins_macros.tcl  Top slice sites, channels, taps and pins
+# ------------------------------------------------------------------
+source flow/common.tcl
+source flow/settings/top.tcl
+
+read_db build/lovcen_sfc/1_floorplan.odb
+read_corner_liberty slow
+read_constraints constraints/lovcen_sfc.func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width  [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set notch_x [expr {$die_width / 2}]
+set notch_y [expr {$die_height / 2}]
+
+# ------------------------------------------------------------------
+# Slice sites
+# ------------------------------------------------------------------
+
+# Six columns share the width. The short leg holds slices 0 to 2, the
+# upper band slices 3 to 5, the hub and slices 6 and 7, and the top
+# channel runs above the upper band.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sfc_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != 8} {
+  error "expected eight slices, found [llength $slices]"
+}
+set master [[$block findInst [lindex $slices 0]] getMaster]
+set slice_width  [expr {[$master getWidth] / double($dbu)}]
+set slice_height [expr {[$master getHeight] / double($dbu)}]
+
+set column_pitch [expr {$slice_width + $channel_x}]
+set upper_y [expr {$die_height - $top_channel - $slice_height}]
+set lower_y [expr {$upper_y - $channel_y - $slice_height}]
+set hub_x   [expr {3 * $column_pitch}]
+
+if {$upper_y < $notch_y - 0.001} {
+  error "the upper band reaches into the notch"
+}
+if {$lower_y < 0 || $hub_x < $notch_x || 2 * $column_pitch + $slice_width > $notch_x} {
+  error "the slice sites do not fit the outline"
+}
+if {abs(6 * $slice_width + 5 * $channel_x - $die_width) > 0.2} {
+  error "six columns and five channels do not fill the width"
+}
+
+set site_columns {0 1 2 0 1 2 4 5}
+set site_bands   {lower lower lower upper upper upper upper upper}
+foreach name $slices {
+  regexp {(\d+)$} $name -> index
+  set x [expr {[lindex $site_columns $index] * $column_pitch}]
+  if {[lindex $site_bands $index] eq "lower"} {
+    set y $lower_y
+  } else {
+    set y $upper_y
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------
+# Keep-outs, channels and taps
+# ------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x $slice_keepout -halo_width_y $slice_keepout
+
+# The top's logic goes to the hub and the top channel. The band
+# channel, the channels between slices and the strip under the short
+# leg get soft blockages, so that only buffers go there later.
+proc soft_blockage {x1 y1 x2 y2} {
+  if {$x2 - $x1 > 0.01 && $y2 - $y1 > 0.01} {
+    create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+  }
+}
+set lower_top [expr {$lower_y + $slice_height}]
+set upper_top [expr {$upper_y + $slice_height}]
+soft_blockage 0 0 $notch_x $lower_y
+soft_blockage 0 $lower_top $notch_x $upper_y
+for {set column 0} {$column < 6} {incr column} {
+  set gap_left [expr {$column * $column_pitch + $slice_width}]
+  if {$column < 2} {
+    soft_blockage $gap_left $lower_y [expr {$gap_left + $channel_x}] $lower_top
+  } elseif {$column == 2} {
+    soft_blockage $gap_left $lower_y $notch_x $lower_top
+  }
+  if {$column < 5} {
+    soft_blockage $gap_left $upper_y [expr {$gap_left + $channel_x}] $upper_top
+  }
+}
+
+# ------------------------------------------------------------------
+# Hub region
+# ------------------------------------------------------------------
+
+# Without a region the placer stretched the NoC interfaces and the
+# dispatcher from the hub toward the slices they feed, and their own
+# control paths missed the clock by a nanosecond. The hub units are
+# held to the hub site. The placer closes a region to every cell outside
+# it, so the gates of the flat netlist, which carry no unit name, must
+# be sorted too: a gate joins the hub when all the registers and ports
+# that it feeds are the hub's, or when all those that feed it are.
+proc ports_like {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set hub_mask  1
+set free_mask 2
+
+proc endpoint_mask {iterm} {
+  global hub_mask free_mask hub_units
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  foreach prefix $hub_units {
+    if {[string match $prefix.* $name]} {
+      return $hub_mask
+    }
+  }
+  return $free_mask
+}
+
+proc port_mask {bterm} {
+  global hub_mask free_mask notch_ports
+  if {[lsearch -exact $notch_ports [$bterm getName]] >= 0} {
+    return $hub_mask
+  }
+  return $free_mask
+}
+
+proc is_gate {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![string match TAP* [$master getName]] &&
+                ![string match {*[.]*} [$inst getName]]}]
+}
+
+set notch_ports [concat \
+  [ports_like noc0_*] [ports_like cwr_*] [ports_like {clk rst_n}] [ports_like noc1_*]]
+
+# Fixed masks of each gate's neighbours, and the gates among them
+set gates {}
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} {
+    continue
+  }
+  set id [$inst getId]
+  lappend gates $id
+  set fixed_in($id) 0
+  set fixed_out($id) 0
+  set gate_in($id) {}
+  set gate_out($id) {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [llength [$net getITerms]] > $region_fanout_limit} {
+      continue
+    }
+    set input [$iterm isInputSignal]
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || [$other isInputSignal] == $input} {
+        continue
+      }
+      if {[is_gate $other_inst]} {
+        lappend [expr {$input ? "gate_in($id)" : "gate_out($id)"}] [$other_inst getId]
+      } elseif {$input} {
+        set fixed_in($id) [expr {$fixed_in($id) | [endpoint_mask $other]}]
+      } else {
+        set fixed_out($id) [expr {$fixed_out($id) | [endpoint_mask $other]}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {$input} {
+        set fixed_in($id) [expr {$fixed_in($id) | [port_mask $bterm]}]
+      } else {
+        set fixed_out($id) [expr {$fixed_out($id) | [port_mask $bterm]}]
+      }
+    }
+  }
+  set start($id) $fixed_in($id)
+  set end($id) $fixed_out($id)
+}
+
+# Masks spread through the gates until they settle
+for {set pass 0} {$pass < $region_passes} {incr pass} {
+  set changed 0
+  foreach id $gates {
+    set mask $fixed_in($id)
+    foreach other $gate_in($id) {
+      set mask [expr {$mask | $start($other)}]
+    }
+    if {$mask != $start($id)} {
+      set start($id) $mask
+      incr changed
+    }
+    set mask $fixed_out($id)
+    foreach other $gate_out($id) {
+      set mask [expr {$mask | $end($other)}]
+    }
+    if {$mask != $end($id)} {
+      set end($id) $mask
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+set hub [odb::dbRegion_create $block hub]
+$hub setRegionType INCLUSIVE
+set hub_y1 [expr {$notch_y + $notch_row_margin}]
+set hub_y2 [expr {$die_height - $top_channel}]
+odb::dbBox_create $hub [expr {round($hub_x * $dbu)}] [expr {round($hub_y1 * $dbu)}] \
+  [expr {round(($hub_x + $slice_width) * $dbu)}] [expr {round($hub_y2 * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[is_gate $inst]} {
+    set id [$inst getId]
+    set joins [expr {$end($id) == $hub_mask || $start($id) == $hub_mask}]
+  } else {
+    set joins 0
+    foreach prefix $hub_units {
+      if {[string match $prefix.* [$inst getName]]} {
+        set joins 1
+        break
+      }
+    }
+  }
+  if {$joins} {
+    $hub addInst $inst
+    incr members
+  }
+}
+puts "hub region: $members cells after $pass passes"
+
+# ------------------------------------------------------------------
+# Notch pins
+# ------------------------------------------------------------------
+
+# The NoC reads, the compressed write, clk and rst_n face the router
+# on the notch's upper edge below the hub. place_pins keeps to the die
+# edge, so these are put on alternate tracks of M5 and M7 by hand,
+# just clear of the notch's routing blockage.
+
+set edge_begin [expr {$notch_x + $corner_keepout}]
+set edge_end   [expr {4 * $column_pitch - $corner_keepout}]
+set tech [[ord::get_db] getTech]
+set slots {}
+foreach layer_name $notch_pin_layers {
+  set layer [$tech findLayer $layer_name]
+  set pitch [expr {[$layer getPitchX] / double($dbu)}]
+  set offset [expr {[$layer getOffsetX] / double($dbu)}]
+  set width [expr {[$layer getWidth] / double($dbu)}]
+  set track [expr {int(ceil(($edge_begin - $offset) / $pitch))}]
+  for {set x [expr {$offset + $track * $pitch}]} {$x <= $edge_end} {set x [expr {$x + 2 * $pitch}]} {
+    lappend slots [list $x $layer_name $width]
+  }
+}
+set slots [lsort -real -index 0 $slots]
+if {[llength $slots] < [llength $notch_ports]} {
+  error "[llength $notch_ports] notch pins for [llength $slots] tracks"
+}
+
+# Spread the pins evenly over the slots
+set step [expr {double([llength $slots]) / [llength $notch_ports]}]
+set index 0
+foreach port $notch_ports {
+  lassign [lindex $slots [expr {int($index * $step)}]] x layer_name width
+  place_pin -pin_name $port -layer $layer_name \
+    -location [list [format %.3f $x] [expr {$notch_y + $notch_pin_gap + $notch_pin_depth / 2}]] \
+    -pin_size [list $width $notch_pin_depth]
+  incr index
+}
+
+# ------------------------------------------------------------------
+# Edge pins
+# ------------------------------------------------------------------
+
+# Tile port k leaves above slices k and k + 3, port 3 above slices 6
+# and 7. AHB-Lite takes the left edge beside the top channel and the
+# test ports the top edge above the hub.
+proc top_edge_region {x1 x2} {
+  global corner_keepout
+  return top:[expr {$x1 + $corner_keepout}]-[expr {$x2 - $corner_keepout}]
+}
+for {set port 0} {$port < 3} {incr port} {
+  set x1 [expr {$port * $column_pitch}]
+  set_io_pin_constraint -pin_names [ports_like tile${port}_*] \
+    -region [top_edge_region $x1 [expr {$x1 + $slice_width}]]
+}
+set_io_pin_constraint -pin_names [ports_like tile3_*] \
+  -region [top_edge_region [expr {4 * $column_pitch}] $die_width]
+
+set ahb_ports [ports_like {h* irq}]
+set_io_pin_constraint -pin_names $ahb_ports \
+  -region left:[expr {$die_height - $top_channel}]-[expr {$die_height - $corner_keepout}]
+
+set test_ports [ports_like {scan_* test_mode}]
+set_io_pin_constraint -pin_names $test_ports \
+  -region [top_edge_region $hub_x [expr {$hub_x + $slice_width}]]
+
+set placed [llength [concat $notch_ports $ahb_ports $test_ports \
+  [ports_like tile*]]]
+if {$placed != [llength [ports_like *]]} {
+  error "[expr {[llength [ports_like *]] - $placed}] ports have no side"
+}
+
+place_pins -hor_layers $edge_pin_layer_h -ver_layers $edge_pin_layer_v \
+  -corner_avoidance $corner_keepout -min_distance 2 -min_distance_in_tracks \
+  -exclude bottom:$notch_x-$die_width -exclude right:0-$notch_y
+
+stage_done build/lovcen_sfc/2_pins_macros.odb
