@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# tools.mk  Tool commands for synthesis, layout, simulation and proof
+# ------------------------------------------------------------------
+# Every run is pinned to the same thread count so that it repeats.
+THREADS ?= 4
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+# The run record makes a failed SDC command end the run with an error.
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH = SYNTH_THREADS=$(THREADS) gatesyn --run-record
+
+# usage: $(call synthesize,TOP,OUT,SDC,RTL,BLACKBOXES)
+define synthesize
+SYNTH_BLACKBOXES="$(5)" $(SYNTH) $(2)/reports/synth.run.json $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(2)/reports/synth.log 2>&1 || { tail -20 $(2)/reports/synth.log; exit 1; }
+grep -E 'FLOW-04[0-2]' $(2)/reports/synth.log
+endef
+
+# ------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------
+# laypnr takes OpenROAD's scripts, and the layout makefile puts the
+# script's name after this command.
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+SIM = poppy sim --threads $(THREADS)
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+# usage: $(call prove,TOP,NETLIST,WORK,CLOCKS,HINTS,REMOVED_PORTS,RTL)
+define prove
+THREADS=$(THREADS) tools/eqcheck/prove.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" $(7)
+endef
