@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------
+# sfc_slice.func.sdc  Slice constraints, functional mode
+# ------------------------------------------------------------------
+# Times in ps and loads in fF, the units of the ASAP7 libraries.
+
+# ------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+set_max_transition 80 -clock_path [get_clocks clk]
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+# Functional mode: the scan muxes and clock gate test enables are closed.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------
+# Design rules and variation
+# ------------------------------------------------------------------
+set_max_transition 160 [current_design]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so they take 10% each way.
+set memories [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x256 */fakeregfile_32x46}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# ------------------------------------------------------------------
+# Port electrical
+# ------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+# Every port has a register next to its pin. The top's transport stage
+# (clock to output, up to 300 um of buffered M7 and the far register's
+# setup) takes 650 ps of the period, so the slice keeps 350 ps each way.
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+# reset and strip assignments
+set command_inputs [get_ports {rst cmd_valid cmd_data[*]}]
+set command_outputs [get_ports {cmd_ready}]
+
+# NoC requests and fill
+set noc_inputs [get_ports {rd_credit fill_valid fill_part[*] fill_data[*] fill_err}]
+set noc_outputs [get_ports {rd_valid rd_addr[*]}]
+
+# tile rows and compressed words
+set output_inputs [get_ports {pnl_strobe out_cw_credit}]
+set output_outputs [get_ports {pnl_add[*] out_valid out_data[*] out_cw_valid out_cw_addr[*] out_cw_strb[*] out_cw_last}]
+
+# status
+set status_outputs [get_ports {stat_*}]
+
+# scan
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+foreach inputs [list $command_inputs $noc_inputs $output_inputs $scan_inputs] {
+  set_input_delay {*}$clk_outside -max 650 $inputs
+  set_input_delay {*}$clk_outside -min 0 $inputs
+}
+
+foreach outputs [list $command_outputs $noc_outputs $output_outputs $status_outputs $scan_outputs] {
+  set_output_delay {*}$clk_outside -max 650 $outputs
+  set_output_delay {*}$clk_outside -min 0 $outputs
+}

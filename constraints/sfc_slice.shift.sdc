@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+# sfc_slice.shift.sdc  Slice constraints, scan shift mode
+# ------------------------------------------------------------------
+# Times in ps and loads in fF, the units of the ASAP7 libraries.
+
+# ------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+set_max_transition 80 -clock_path [get_clocks clk]
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+# Shift mode: every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------
+# Design rules and variation
+# ------------------------------------------------------------------
+set_max_transition 160 [current_design]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so they take 10% each way.
+set memories [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x256 */fakeregfile_32x46}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# ------------------------------------------------------------------
+# Port electrical
+# ------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+set inputs [get_ports {rst cmd_valid cmd_data[*] rd_credit fill_* pnl_strobe out_cw_credit scan_in[*]}]
+set outputs [all_outputs]
+
+set_input_delay {*}$clk_outside -max 4000 $inputs
+set_input_delay {*}$clk_outside -min 0 $inputs
+set_output_delay {*}$clk_outside -max 4000 $outputs
+set_output_delay {*}$clk_outside -min 0 $outputs
