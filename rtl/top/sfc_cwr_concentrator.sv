@@ -1,0 +1,182 @@
+// ------------------------------------------------------------------
+// sfc_cwr_concentrator.sv  Compressed write port and its responses
+// ------------------------------------------------------------------
+module sfc_cwr_concentrator
+  import sfc_pkg::*;
+  import sfc_top_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  input  logic [3:0]           link_request,
+  output logic [3:0]           link_grant,
+  input  logic [3:0]           link_valid,
+  input  cw_link_t [3:0]       link_word,
+
+  output logic                 cwr_valid,
+  input  logic                 cwr_ready,
+  output logic [ADDR_BITS-1:0] cwr_addr,
+  output logic [BEAT_BITS-1:0] cwr_data,
+  output logic [63:0]          cwr_strb,
+  output logic                 cwr_last,
+  input  logic                 cwr_rsp_valid,
+  input  logic                 cwr_rsp_err,
+
+  output logic                 write_done,
+  output logic [SLOT_BITS-1:0] write_slot,
+  output logic                 write_error,
+  output logic                 write_last
+);
+
+  localparam int RECORD_DEPTH = 64;
+  localparam int RECORD_BITS  = $clog2(RECORD_DEPTH);
+
+  // ----------------------------------------------------------------
+  // Grant
+  // ----------------------------------------------------------------
+  // One link at a time streams a gathered line into the port register,
+  // which must be free, or be freed in this cycle, when it is granted.
+  logic                  output_free;
+  logic                  grant;
+  logic                  grant_any;
+  logic [1:0]            grant_link;
+  logic                  assembling;
+  logic [1:0]            source;
+  logic [RECORD_BITS:0]  record_count;
+
+  assign output_free = !cwr_valid || cwr_ready;
+  assign grant       = !assembling && output_free && grant_any
+                    && record_count != (RECORD_BITS+1)'(RECORD_DEPTH);
+
+  sfc_rr_arbiter #(
+    .N (4)
+  ) u_link_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (link_request),
+    .accept  (grant),
+    .any     (grant_any),
+    .choice  (grant_link)
+  );
+
+  // ----------------------------------------------------------------
+  // Line assembly in the port register
+  // ----------------------------------------------------------------
+  cw_link_t              arriving_word;
+  logic                  arriving;
+  logic [1:0]            lane;
+  logic [SLOT_BITS-1:0]  line_slot;
+  logic                  line_done;
+  logic                  line_last;
+
+  assign arriving_word = link_word[source];
+  assign arriving      = assembling && link_valid[source];
+  assign lane          = arriving_word.word.addr[1:0];
+  assign line_done     = arriving && arriving_word.final_word;
+  assign line_last     = arriving_word.word.last || (!arriving_word.first && cwr_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_grant <= '0;
+      assembling <= 1'b0;
+      source     <= '0;
+      cwr_valid  <= 1'b0;
+      cwr_addr   <= '0;
+      cwr_strb   <= '0;
+      cwr_last   <= 1'b0;
+      line_slot  <= '0;
+    end else begin
+      link_grant <= '0;
+      if (grant) begin
+        link_grant[grant_link] <= 1'b1;
+        assembling             <= 1'b1;
+        source                 <= grant_link;
+      end else if (line_done) begin
+        assembling <= 1'b0;
+      end
+
+      if (line_done) begin
+        cwr_valid <= 1'b1;
+      end else if (cwr_ready) begin
+        cwr_valid <= 1'b0;
+      end
+
+      if (arriving) begin
+        if (arriving_word.first) begin
+          cwr_strb  <= '0;
+          cwr_addr  <= arriving_word.word.addr[27:2];
+          line_slot <= arriving_word.word.slot;
+        end
+        cwr_strb[lane*16 +: 16] <= arriving_word.word.strb;
+        cwr_last                <= line_last;
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : gen_lane
+    logic                 lane_clk;
+    logic [FILL_BITS-1:0] lane_data;
+
+    sfc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arriving && lane == 2'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_data <= arriving_word.word.data;
+    end
+
+    assign cwr_data[index*FILL_BITS +: FILL_BITS] = lane_data;
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    line_done |-> !cwr_valid);
+
+  // ----------------------------------------------------------------
+  // Write record and responses
+  // ----------------------------------------------------------------
+  logic [SLOT_BITS:0]     records [RECORD_DEPTH];
+  logic [RECORD_BITS-1:0] record_write;
+  logic [RECORD_BITS-1:0] record_read;
+  logic                   response;
+  logic                   response_err;
+
+  // Each write's slot and strip end, in port order.
+  always_ff @(posedge clk) begin
+    if (line_done) begin
+      records[record_write] <= {arriving_word.first ? arriving_word.word.slot : line_slot, line_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_write <= '0;
+      record_read  <= '0;
+      record_count <= '0;
+      response     <= 1'b0;
+      response_err <= 1'b0;
+      write_done   <= 1'b0;
+      write_slot   <= '0;
+      write_error  <= 1'b0;
+      write_last   <= 1'b0;
+    end else begin
+      record_write <= record_write + RECORD_BITS'(line_done);
+      record_read  <= record_read + RECORD_BITS'(response);
+      record_count <= record_count + (RECORD_BITS+1)'(line_done) - (RECORD_BITS+1)'(response);
+      response     <= cwr_rsp_valid;
+      response_err <= cwr_rsp_err;
+      write_done   <= response;
+      if (response) begin
+        {write_slot, write_last} <= records[record_read];
+        write_error              <= response_err;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    response |-> record_count != '0);
+
+endmodule
