@@ -20,7 +20,7 @@ set max_chain_flops      4000
 set aspect_ratio         1.6
 set slice_top_layer      M6
 set top_top_layer        M7
-set slice_chain_count    2
+set slice_chain_count    3
 set top_chain_count      20
 
 # ------------------------------------------------------------------

@@ -52,6 +52,6 @@ set tap_distance           25.000
 set place_density            0.70
 set signal_layers        M2-M6
 set clock_layers         M4-M6
-set scan_chain_count            2
+set scan_chain_count            3
 set scan_band_height       10.800
 set sync_first_stage     *_sync.stage1*
