@@ -88,19 +88,19 @@ set_output_delay {*}$clk_outside -min 0 $cwr_outputs
 # ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
-# Chain 19 holds the hclk flops, the others the clk flops.
-set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
-set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+# Chain 30 holds the hclk flops, the others the clk flops.
+set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]}]
+set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]}]
 
 set_input_delay {*}$clk_outside -max 400 $scan_clk_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_clk_inputs
 set_output_delay {*}$clk_outside -max 450 $scan_clk_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_clk_outputs
 
-set_input_delay {*}$hclk_outside -max 400 [get_ports {scan_in[19]}]
-set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$hclk_outside -max 450 [get_ports {scan_out[19]}]
-set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$hclk_outside -max 400 [get_ports {scan_in[30]}]
+set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[30]}]
+set_output_delay {*}$hclk_outside -max 450 [get_ports {scan_out[30]}]
+set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[30]}]
 
 # ------------------------------------------------------------------
 # Core reset

@@ -44,8 +44,8 @@ set hclk_outside [at_mean_arrival hclk]
 # ------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------
-set hclk_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[19]}]
-set hclk_outputs [get_ports {hreadyout hresp hrdata[*] irq scan_out[19]}]
+set hclk_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[30]}]
+set hclk_outputs [get_ports {hreadyout hresp hrdata[*] irq scan_out[30]}]
 
 set_input_delay {*}$hclk_outside -max 4000 $hclk_inputs
 set_input_delay {*}$hclk_outside -min 0 $hclk_inputs
@@ -55,9 +55,9 @@ set_output_delay {*}$hclk_outside -min 0 $hclk_outputs
 set clk_inputs [get_ports {noc?_req_ready noc?_rsp_valid noc?_rsp_data[*] noc?_rsp_err tile?_req_valid tile?_credit cwr_ready cwr_rsp_valid cwr_rsp_err}]
 set clk_outputs [get_ports {noc?_req_valid noc?_req_addr[*] noc?_rsp_ready tile?_req_ready tile?_valid tile?_data[*] tile?_last tile?_tag[*] cwr_valid cwr_addr[*] cwr_data[*] cwr_strb[*] cwr_last}]
 
-# scan chains 0 to 18
-set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
-set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+# scan chains 0 to 29
+set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]}]
+set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]}]
 
 foreach inputs [list $clk_inputs $scan_clk_inputs] {
   set_input_delay {*}$clk_outside -max 4000 $inputs

@@ -37,7 +37,8 @@
     "rtl/top/sfc_dispatcher.sv",
     "rtl/top/sfc_noc_if.sv",
     "rtl/top/sfc_reset_pipe.sv",
-    "rtl/top/sfc_rr_arbiter.sv"
+    "rtl/top/sfc_rr_arbiter.sv",
+    "rtl/top/sfc_slice_link.sv"
   ],
   "inc": [],
   "clocks": [
@@ -90,7 +91,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/sfc_model_pkg.sv",

@@ -55,6 +55,7 @@
       "rtl/top/sfc_noc_if.sv",
       "rtl/top/sfc_reset_pipe.sv",
       "rtl/top/sfc_rr_arbiter.sv",
+      "rtl/top/sfc_slice_link.sv",
       "model/sfc_model_pkg.sv",
       "tb/sfc_tb_pkg.sv",
       "tb/sfc_tb_runs_pkg.sv",
@@ -79,7 +80,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/sfc_model_pkg.sv",

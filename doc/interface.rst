@@ -34,13 +34,20 @@ hclk           in  1     AHB-Lite clock, 400 MHz, asynchronous to clk
 hresetn        in  1     AHB-Lite reset, active low, synchronous to hclk
 scan_en        in  1     Scan shift enable
 test_mode      in  1     Test mode, bypasses the core reset synchronizer
-scan_in        in  20    Scan chain inputs
-scan_out       out 20    Scan chain outputs
+scan_in        in  31    Scan chain inputs
+scan_out       out 31    Scan chain outputs
 ============== === ===== =============================================
 
-Chains 0 to 15 run through the slices, two a slice, with chain 2i and
-2i+1 in slice i. Chains 16 to 18 hold the top's ``clk`` flops and chain 19
-its ``hclk`` flops.
+The scan chains are listed below. Every chain shifts on the clock named
+in the table, and none holds more than 4,000 flops.
+
+========== ==================================== =======
+Chains     Content                              Clock
+========== ==================================== =======
+0 to 23    Chains 3i to 3i+2 through slice i    clk
+24 to 29   The top's own ``clk`` flops          clk
+30         The top's ``hclk`` flops             hclk
+========== ==================================== =======
 
 2.2 AHB-Lite slave
 ------------------
@@ -65,11 +72,13 @@ hrdata         out 32    Read data
 irq            out 1     Interrupt, level, active high
 ============== === ===== =============================================
 
-Every OKAY transfer completes with no wait state. An ERROR response takes
-the usual two cycles. A transfer with ``hsize`` other than word, or to an
-offset that the register map does not list, gets an ERROR response and
-has no effect. A write to a read-only register gets an OKAY response and
-has no effect, and DOORBELL reads as zero.
+Every OKAY transfer completes with no wait state, except a write to a
+CREDIT_DEPTHn register, which takes one because its response depends on
+the written value. An ERROR response takes the usual two cycles. A
+transfer with ``hsize`` other than word, or to an offset that the
+register map does not list, gets an ERROR response and has no effect. A
+write to a read-only register gets an OKAY response and has no effect,
+and DOORBELL reads as zero.
 
 2.3 NoC read ports
 ------------------
@@ -167,9 +176,10 @@ Offset Name            Type Fields
 0x04C  CREDIT_DEPTH3   RW   as CREDIT_DEPTH0 for port 3
 0x050  DONE_COUNT      RO   completions taken from DONE_JOB since the AHB reset
 0x054  DONE_JOB        RW   oldest completion not yet taken: bits 3:0 job
-                            identifier, bit 8 error, bit 9 NoC error, bit 10
-                            write error, bit 11 malformed entries seen, bit 31
-                            valid; any write takes the completion
+                            identifier, bit 8 error (any of bits 9 to 11),
+                            bit 9 NoC error, bit 10 write error, bit 11
+                            malformed entries seen, bit 31 valid; any write
+                            takes the completion
 0x058  DONE_ERRORS     RO   malformed entries dropped by that job, saturated
 0x05C  DONE_PANELS     RO   panels scattered by that job, saturated
 0x060  DONE_SCATTER    RO   bits 15:0 scatter cycles summed over the job's
@@ -219,6 +229,11 @@ the same port waits, while expand jobs on other ports run side by side. A
 compress job takes idle slices strip by strip, and the job behind it
 starts only when every strip of it has been assigned. The order in which
 jobs finish is free, and software tells them apart by the identifier.
+
+At most four jobs are started and not complete. A fifth job waits in the
+descriptor queue, and the jobs behind it wait too, until one of the four
+completes. A finished job that waits for room in the completion queue
+keeps its place among the four.
 
 4.3 Completion
 --------------
@@ -342,17 +357,18 @@ once their dense banks are full. Beats of one band may have gaps.
 A core reset alone (``rst_n`` low) drops running and queued jobs and
 their completions, empties both queues and sets STATUS bit 2 while it
 lasts. IRQ_STATUS bit 2 is set when the AHB side sees the core leave
-reset, so at power-on it is set only if ``hresetn`` rose first. No NoC,
-tile or write port drives a valid or accepts a transfer until the reset
-has passed through its pipeline, at most 8 ``clk`` cycles after
-``rst_n`` rises. On release the AHB side sends every CREDIT_DEPTHn again
-as a configuration entry, ahead of any software write, and doorbell
-writes get an ERROR response until that resend is done (STATUS bit 3). A
-CREDIT_DEPTHn write during the core reset updates the register and is
-carried by the resend. A doorbell accepted in the last few cycles before
-a core reset may be dropped or run, and that order is free. The NoC
-router and the engines must be reset with ``rst_n``, since responses and
-credits in flight are lost.
+reset, so at power-on it is set only if ``hresetn`` rose first. Every
+NoC, tile and write port stops driving a valid and accepting transfers
+within two ``clk`` cycles after ``rst_n`` falls, and opens again about
+six ``clk`` cycles after it rises, once the reset has passed its
+synchronizer and pipeline. On release the AHB side sends every
+CREDIT_DEPTHn again as a configuration entry, ahead of any software
+write, and doorbell writes get an ERROR response until that resend is
+done (STATUS bit 3). A CREDIT_DEPTHn write during the core reset updates
+the register and is carried by the resend. A doorbell accepted in the
+last few cycles before a core reset may be dropped or run, and that
+order is free. The NoC router and the engines must be reset with
+``rst_n``, since responses and credits in flight are lost.
 
 An AHB reset alone (``hresetn`` low) returns every register to its reset
 value and empties both queues. The core's copies of the credit depths

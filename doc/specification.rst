@@ -60,10 +60,10 @@ Port               Dir Width Function
 clk                in  1     Core clock
 rst                in  1     Synchronous reset, active high, from the top's
                              reset pipeline
-cmd_valid          in  1     Push of one strip assignment
+cmd_valid          in  1     One word of a strip assignment
 cmd_ready          out 1     Level, high when the slice holds fewer than two
                              strips and is out of reset
-cmd_data           in  149   Strip assignment, ``strip_cmd_t`` of ``sfc_pkg``
+cmd_data           in  32    Strip assignment word
 rd_valid           out 1     Push of one NoC read request
 rd_credit          in  1     One request slot freed in the NoC interface
 rd_addr            out 26    Beat address
@@ -84,13 +84,21 @@ stat_busy          out 1     The slice holds a strip
 stat_done          out 1     One cycle when a strip has finished
 stat_errors        out 16    Malformed entries of the strip, with stat_done
 stat_noc_err       out 1     The strip saw a NoC error, with stat_done
-stat_panel         out 1     One cycle when a panel's scatter has finished
+stat_panel         out 1     One cycle when a panel's scatter has finished,
+                             for every panel of every strip, compress
+                             included
 stat_scatter       out 8     Scatter cycles of that panel, saturated, with
                              stat_panel
 scan_en            in  1     Scan shift enable
-scan_in            in  2     Scan chain inputs
-scan_out           out 2     Scan chain outputs
+scan_in            in  3     Scan chain inputs
+scan_out           out 3     Scan chain outputs
 ================== === ===== =================================================
+
+A strip assignment (``strip_cmd_t`` of ``sfc_pkg``, 149 bits) arrives as
+five words in consecutive cycles, with ``cmd_valid`` high on each. Word w
+carries bits 32w+31:32w of the assignment, and bits 31:21 of word 4 are
+zero. Two assignments are at least one cycle apart, also when they go to
+different slices.
 
 The slice may push a read request while it holds a request credit. It
 starts with RD_CREDITS credits and gains one for each ``rd_credit``
@@ -250,9 +258,10 @@ last compressed word has been pushed.
 
 Compaction stalls the panel reads while it has no compressed word
 credit. A row ends on its tile 3, and the strip's last row carries both
-row end and strip end. Eight credits cover the six-cycle loop through the
-slice's pin registers and the concentrator, so a slice can push one word
-a cycle.
+row end and strip end. The concentrator forwards one word a cycle for
+both slices of its pair, so a slice needs half a word a cycle, and four
+credits cover that over the loop of about seven cycles through the
+slice's pin registers, the concentrator and the slice link.
 
 4 Top
 =====
@@ -269,18 +278,54 @@ AHB-Lite registers         Register map, doorbell, hclk side of the
                            descriptor queue and of the completion queue
 Descriptor queue           Asynchronous FIFO of four entries, hclk to clk
 Completion queue           Asynchronous FIFO of four entries, clk to hclk
-Dispatcher                 Splits jobs into strips, pushes strip assignments,
-                           tracks completion, discards orphaned completions
+Dispatcher                 Splits jobs into strips, sends strip assignments,
+                           tracks up to four jobs to completion, discards
+                           orphaned completions
 NoC interface 0, 1         Request rotation, response steering, holding
                            registers
 Concentrator 0 to 3        Credits, tile requests, send strobes, beat
-                           assembly, compressed word forwarding
-Compressed write           Merges compressed words into 64-byte writes and
-concentrator               tracks write responses
-Reset pipeline             rst_n synchronizer and its pipeline to the slices
+                           assembly, compressed word grouping
+Compressed write           Merges compressed word groups into 64-byte
+concentrator               writes and tracks write responses
+Slice link 0 to 7          One register stage between a slice's pins and
+                           the rest of the top
+Reset pipeline             rst_n synchronizer and its pipeline to the units
 ========================== =================================================
 
-4.2 NoC interfaces
+4.2 Slice links
+---------------
+
+The hub sits 410 to 480 um from the far slices, which is more than the
+transport that fits in one cycle beside the slice's pin budget. Every
+signal between a slice and the hub therefore passes a register stage of
+its own, the slice link, and so do the concentrator's strobes, credits
+and row counts. Tile rows and compressed words go straight to the
+concentrator above the slice's pair. The links stand in the top channel
+over their slices' pins. A lower slice's link stands above its upper
+neighbour's, and its wires cross that slice on M7.
+
+The signals that each link registers are listed below.
+
+================================ ===================== ===============
+Signals                          Direction             Register loads
+================================ ===================== ===============
+rst, cmd\_, rd_credit, fill\_    Hub to slice          Every cycle
+pnl_strobe, out_cw_credit        Concentrator to slice Every cycle
+cmd_ready, rd_valid, rd_addr     Slice to hub          Every cycle
+stat_done, stat_panel            Slice to hub          Every cycle
+pnl_add                          Slice to concentrator Every cycle
+stat_errors, stat_noc_err        Slice to hub          With stat_done
+stat_scatter                     Slice to hub          With stat_panel
+================================ ===================== ===============
+
+The held status stays in the link until the slice's next report, and
+the dispatcher reads it from there when it takes the event. The links
+add a cycle each way to a slice's NoC round trip and to its request
+credit loop. The concentrators' pin stage is the link's register, so the
+links add nothing to the tile port latency. A slice enters and leaves
+reset one cycle after the top's units.
+
+4.3 NoC interfaces
 ------------------
 
 NoC port 0 serves slices 0, 1, 3 and 4, and port 1 serves slices 2, 5,
@@ -289,12 +334,13 @@ interface. The interface issues one request a cycle, taking the
 requesting slices in rotation, and records each request's slice in a
 queue of 128 entries, so no more than 128 requests are outstanding on a
 port. At 20% density a port needs 0.87 beats a cycle, so a round trip of
-100 cycles needs 87 requests outstanding. A response goes to its slice's 512-bit holding register, which
-feeds ``fill_`` for four cycles. ``nocN_rsp_ready`` is low while the
-holding register of the head response's slice is still feeding, so a
-holding register is never written while full.
+100 cycles needs 87 requests outstanding. A response goes to its slice's
+512-bit holding register, which feeds ``fill_`` through the slice's link
+for four cycles. ``nocN_rsp_ready`` is low while the holding register of
+the head response's slice is still feeding, so a holding register is
+never written while full.
 
-4.3 Concentrators
+4.4 Concentrators
 -----------------
 
 Tile port k is fed by slices k and k+3 for k = 0 to 2, and port 3 by
@@ -303,37 +349,54 @@ Each concentrator counts the rows that each slice has reported ready,
 its credits and its held tile requests. It sends a strobe to both slices
 together when both have a row ready (or only one slice is in the job's
 last band of an odd strip count), a band is requested and a credit is
-available, and registers the joined beat that returns. Compressed words
-from its two slices are forwarded at 128 bits a cycle to the compressed
-write concentrator.
+available, and registers the joined beat that returns.
 
-4.4 Compressed write concentrator
+Each slice's compressed words are stored in a queue of CW_CREDITS
+entries and grouped by line. A word joins the open group when it lies
+in the same 64-byte line as the group's last word and above it. A group
+closes on a strip end, on the line's top word or after 16 cycles without
+a word. A closed group is offered to the compressed write concentrator,
+and once taken it leaves one word (128 bits) a cycle.
+
+4.5 Compressed write concentrator
 ---------------------------------
 
-The compressed write concentrator gathers each slice's consecutive words
-of one 64-byte line into a beat, and sends it when the line changes, the
-line is full, the strip ends or the gather has waited 16 cycles. Each
-write's job is recorded in order, and a strip of a compress job counts
-as done when the response to its last write (``cwr_last``) has arrived,
-not when the slice reports it. The job completes when all its strips
-are done in that sense. A response with ``cwr_rsp_err`` marks the job's
-write error.
+The compressed write concentrator takes one group at a time, choosing
+among the concentrators in rotation, and assembles it in the port
+register as one write. Each write's job is recorded in order, and a
+strip of a compress job counts as done when the response to its last
+write (``cwr_last``) has arrived, not when the slice reports it. The job
+completes when all its strips are done in that sense. A response with
+``cwr_rsp_err`` marks the job's write error.
 
-4.5 Dispatcher
+4.6 Dispatcher
 --------------
 
 The dispatcher takes jobs from the descriptor queue in order. For an
-expand job on port k it pushes strip 2j to the pair's lower slice and
+expand job on port k it sends strip 2j to the pair's lower slice and
 strip 2j+1 to the upper slice, for j from 0, and tells the concentrator
-the job's identifier, bands and strip count. For a compress job it
-pushes each strip to the next slice that holds fewer than two strips and
-is not held by a running expand job. A slice reports rows of an expand
-strip on ``pnl_add`` only after the compressed words of an earlier
-compress strip have all been pushed, so tile rows and compressed words
-never meet on ``out_data``.
-It sums each job's malformed entries, panels and scatter cycles from the
-slices' status, and sends a completion entry to the hclk side when the
-job ends.
+the job's identifier, bands and strip count. For a compress job it sends
+each strip to the next slice that holds fewer than two strips and is not
+held by a running expand job. A slice reports rows of an expand strip on
+``pnl_add`` only after the compressed words of an earlier compress strip
+have all been pushed, so tile rows and compressed words never meet on
+``out_data``.
+
+Each slice has its own ``cmd_valid`` and ``cmd_data`` from the
+dispatcher through its link. An assignment takes five cycles and is
+followed by one idle cycle, so the dispatcher sends a strip at most every
+six cycles, against at least 64 cycles of work in every strip.
+
+The job table has JOB_SLOTS (four) entries, which sets the limit on jobs
+started and not complete that the interface document states. Four
+expand jobs, one a port, hold every slice, so the limit costs throughput
+only where compress jobs follow each other behind running expand jobs.
+
+The dispatcher keeps each job's sums of malformed entries, panels and
+scatter cycles in its job table and nowhere else, and writes the
+completion entry from the table when the job ends. A panel report
+belongs to the oldest strip of its slice that still has panels to
+report, because every strip reports exactly one panel for each band.
 
 5 Clocks, resets and modes
 ==========================
@@ -358,17 +421,25 @@ delay of one core period.
 5.2 Resets
 ----------
 
-Every functional flop has a synchronous reset, because no ASAP7 scan
-flop has an asynchronous one. ``rst_n`` passes a synchronizer with
-asynchronous assertion and synchronous release, which ``test_mode``
-bypasses, and then a pipeline of registers to the slices and the core
-units. ``hresetn`` is released on an ``hclk`` edge by the system, so it is
-a synchronous input that resets the AHB side directly.
+Control flops have a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. Wide payload registers qualified by a valid bit,
+such as the holding registers, queue words, beat and line registers and
+the job table's sums, have no reset. ``rst_n`` passes a synchronizer
+with asynchronous assertion and synchronous release, which ``test_mode``
+bypasses, and then a pipeline of registers to the core units and,
+through their links, to the slices. ``hresetn`` is released on an
+``hclk`` edge by the system, so it is a synchronous input that resets
+the AHB side directly.
 
 Each half of each FIFO is reset by its own domain's reset and by the
 other domain's reset synchronized into it. The dispatcher reads the
 descriptor queue only when both halves are out of reset. The reset
 behaviour seen at the ports is given in the interface document.
+
+The core's reset status reaches the hclk side through a synchronizer
+(``u_core_status_sync``) that is not reset. An AHB reset alone therefore
+never looks like the core leaving reset, which would set IRQ_STATUS bit
+2 and resend the credit depths.
 
 When the clk side sees the AHB reset, the dispatcher marks every job
 then running as orphaned. An orphaned job runs to its end, but its
@@ -380,8 +451,11 @@ completion entry is discarded.
 The modes are ``func`` (scan_en 0, test_mode 0) and ``shift`` (scan_en 1,
 test_mode 1). Clock gates are ICGx1 cells behind a wrapper, one a unit
 enable plus those that synthesis infers, with their test enable tied to
-``scan_en``. Each slice has two chains. The top has 20 chains, none longer
-than 4,000 flops, and no chain ends on a synchronizer's first stage.
+``scan_en``. No chain is longer than 4,000 flops, and no chain ends on a
+synchronizer's first stage. The slice's 8,446 flops take three chains.
+The top's own 19,410 clk flops, with a 10% margin, take six chains of
+about 3,240 flops, and its 1,380 hclk flops take one. The chains' ports
+are listed in the interface document.
 
 6 Budgets
 =========
@@ -397,13 +471,19 @@ converted and credits available.
 Stage                                          Cycles
 ============================================== ======
 Port input register and concentrator strobe    2
-Transport to the slice, over an upper slice    1
+Slice link register, over an upper slice       1
 Slice input register                           1
 Dense bank read and read register              2
 Unskew and slice output register               1
-Transport and concentrator output register     2
-Total, against 14                              9
+Transport and concentrator output register     1
+Total, against 14                              8
 ============================================== ======
+
+The strobes of both slices of a pair pass the same stages, so their rows
+return in the same cycle. The rows of the lower slice cross its upper
+neighbour (about 230 um) to the concentrator within one cycle, so the
+return path needs no stage of its own, and six cycles of the budget stay
+unused.
 
 6.2 NoC bandwidth
 -----------------

@@ -21,7 +21,7 @@ set aspect_ratio         1.6
 set slice_top_layer      M6
 set top_top_layer        M7
 set slice_chain_count    3
-set top_chain_count      20
+set top_chain_count      31
 
 # ------------------------------------------------------------------
 # Reporting
@@ -393,7 +393,7 @@ proc clock_source {inst} {
 
 proc check_top {} {
   global max_channel aspect_ratio channel_x channel_y top_top_layer signal_layers
-  global slice_keepout top_chain_count sync_first_stage
+  global slice_keepout top_chain_count slice_chain_count sync_first_stage
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [box_of [$block getDieArea]]
@@ -546,9 +546,10 @@ proc check_top {} {
   check_layers $top_top_layer
 
   # scan through the slices
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set slice [expr {$chain / 2}]
-    set local [expr {$chain % 2}]
+  set slice_chains [expr {8 * $slice_chain_count}]
+  for {set chain 0} {$chain < $slice_chains} {incr chain} {
+    set slice [expr {$chain / $slice_chain_count}]
+    set local [expr {$chain % $slice_chain_count}]
     lassign [trace_chain [[$block findBTerm scan_in\[$chain\]] getNet]] flops end
     judge [expr {[llength $flops] == 0 && $end eq "slice u_slice$slice/scan_in\[$local\]"}] \
       "scan chain $chain enters u_slice$slice/scan_in\[$local\] with no top flop ($end)"
@@ -560,10 +561,10 @@ proc check_top {} {
 
   # scan of the top's own flops
   set chained 0
-  for {set chain 16} {$chain < $top_chain_count} {incr chain} {
+  for {set chain $slice_chains} {$chain < $top_chain_count} {incr chain} {
     lassign [trace_chain [[$block findBTerm scan_in\[$chain\]] getNet]] flops end
     check_chain $chain $flops $end "port scan_out\[$chain\]" $sync_first_stage
-    set clock [expr {$chain == 19 ? "hclk" : "clk"}]
+    set clock [expr {$chain == $top_chain_count - 1 ? "hclk" : "clk"}]
     set foreign 0
     foreach flop $flops {
       if {[clock_source $flop] ne $clock} {

@@ -71,3 +71,11 @@ set signal_layers        M2-M7
 set clock_layers         M4-M7
 set scan_band_height       10.800
 set sync_first_stage     *_sync.stage1*
+
+# ------------------------------------------------------------------
+# Slice link regions
+# ------------------------------------------------------------------
+# x offsets from the site's left edge, and height in rows
+set link_box_left               32.0
+set link_box_right              82.0
+set link_box_rows               20

@@ -258,6 +258,39 @@ foreach inst [$block getInsts] {
 puts "hub region: $members cells after $pass passes"
 
 # ------------------------------------------------------------------
+# Slice link regions
+# ------------------------------------------------------------------
+
+# Each slice link is held to a box at the foot of the top channel, over
+# its slice's fill and command pins, so that the hub-to-link hop takes a
+# whole cycle and the link-to-pin hop stays short. A lower slice's link
+# stands above its upper neighbour's.
+set row_height 0.270
+foreach name $slices {
+  regexp {(\d+)$} $name -> index
+  set column [lindex $site_columns $index]
+  set x1 [expr {$column * $column_pitch + $link_box_left}]
+  set x2 [expr {$column * $column_pitch + $link_box_right}]
+  set y1 [expr {$upper_y + $slice_height + $slice_keepout}]
+  if {[lindex $site_bands $index] eq "lower"} {
+    set y1 [expr {$y1 + $link_box_rows * $row_height}]
+  }
+  set y2 [expr {$y1 + $link_box_rows * $row_height}]
+  set region [odb::dbRegion_create $block link$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match u_link$index.* [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  puts "link region $index: $count cells"
+}
+
+# ------------------------------------------------------------------
 # Notch pins
 # ------------------------------------------------------------------
 

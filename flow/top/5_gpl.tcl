@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 # Chains through the slices
 # ------------------------------------------------------------------
 
-# Chains 2i and 2i + 1 run through slice i alone. The netlist joins
+# Chains 3i to 3i + 2 run through slice i alone. The netlist joins
 # these pins already; a missing join is made here, ahead of placement,
 # which may buffer them.
 foreach inst [$block getInsts] {
@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
     continue
   }
   regexp {(\d+)$} [$inst getName] -> slice
-  foreach local {0 1} {
-    set chain [expr {2 * $slice + $local}]
+  foreach local {0 1 2} {
+    set chain [expr {3 * $slice + $local}]
     foreach {slice_pin port} [list scan_in\[$local\] scan_in\[$chain\] \
                                    scan_out\[$local\] scan_out\[$chain\]] {
       set port_net [[$block findBTerm $port] getNet]
@@ -55,7 +55,7 @@ global_placement -timing_driven -density $place_density
 # Chains of the top's own flops
 # ------------------------------------------------------------------
 
-# The clk flops make chains 16 to 18, the hclk flops chain 19.
+# The clk flops make chains 24 to 29, the hclk flops chain 30.
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round($scan_band_height * $dbu)}]
 set clk_flops {}
@@ -71,8 +71,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set chain 16
-foreach members [chains_by_location $clk_flops 3 $band] {
+set chain 24
+foreach members [chains_by_location $clk_flops 6 $band] {
   set members [move_off_chain_end $members $sync_first_stage]
   stitch_chain scan_chain$chain scan_in\[$chain\] scan_out\[$chain\] $members
   puts "scan chain $chain: [llength $members] flops"
@@ -80,8 +80,8 @@ foreach members [chains_by_location $clk_flops 3 $band] {
 }
 set members [lindex [chains_by_location $hclk_flops 1 $band] 0]
 set members [move_off_chain_end $members $sync_first_stage]
-stitch_chain scan_chain19 scan_in\[19\] scan_out\[19\] $members
-puts "scan chain 19: [llength $members] flops"
+stitch_chain scan_chain$chain scan_in\[$chain\] scan_out\[$chain\] $members
+puts "scan chain $chain: [llength $members] flops"
 
 # The chains follow the placement, so no second placement is run; one
 # without timing undid the timing-driven placement's gains. Legal places

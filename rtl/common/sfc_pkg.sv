@@ -23,7 +23,7 @@ package sfc_pkg;
 
   // Request and compressed-word slots that a slice may fill ahead of credits.
   localparam int RD_CREDITS = 4;
-  localparam int CW_CREDITS = 8;
+  localparam int CW_CREDITS = 4;
 
   // strip assignment
   typedef struct packed {
@@ -39,6 +39,10 @@ package sfc_pkg;
   } strip_cmd_t;
 
   localparam int CMD_BITS = $bits(strip_cmd_t);
+
+  // A strip assignment crosses to the slice as five words, low word first.
+  localparam int CMD_WORD_BITS = 32;
+  localparam int CMD_WORDS     = (CMD_BITS + CMD_WORD_BITS - 1) / CMD_WORD_BITS;
 
   // scatter beat kinds, slice front to back
   localparam logic [1:0] BEAT_LANES  = 2'd0;

@@ -310,13 +310,13 @@ module sfc_ahb_regs
       desc_entry.dense_base    = dense_base;
       desc_entry.dense_pitch   = dense_pitch[19:0];
     end else if (depth_push) begin
-      desc_entry.configure = 1'b1;
-      desc_entry.port      = depth_port;
-      desc_entry.depth     = hwdata[7:0];
+      desc_entry.configure  = 1'b1;
+      desc_entry.port       = depth_port;
+      desc_entry.bands[7:0] = hwdata[7:0];
     end else begin
-      desc_entry.configure = 1'b1;
-      desc_entry.port      = resend_port;
-      desc_entry.depth     = credit_depth[resend_port];
+      desc_entry.configure  = 1'b1;
+      desc_entry.port       = resend_port;
+      desc_entry.bands[7:0] = credit_depth[resend_port];
     end
   end
 
@@ -324,14 +324,16 @@ module sfc_ahb_regs
   // Completion queue
   // ----------------------------------------------------------------
   // DONE_JOB shows a copy of the queue's head as it will be after this
-  // cycle's take, so a read right after a take sees the next entry.
+  // cycle's take, so a read right after a take sees the next entry. The
+  // copy also keeps the queue's words, which the core writes, off the
+  // read data path.
   completion_t queued [4];
   logic [3:0]  queued_failed;
   logic        completion_reset;
   logic [2:0]  announced;
-  logic [2:0] level_after;
-  logic       arrival;
-  logic       arrival_error;
+  logic [2:0]  level_after;
+  logic        arrival;
+  logic        arrival_error;
 
   always_comb begin
     for (int place = 0; place < 4; place++) begin

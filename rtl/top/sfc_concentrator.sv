@@ -43,16 +43,16 @@ module sfc_concentrator
   output cw_link_t                 link_word
 );
 
-  // Stage 0 is the strobe register and stage 1 drives the slice pins,
-  // so the row is on out_data while the strobe is in stage CAPTURE.
+  // Stage 0 is the strobe register and stage 1, in the slice links,
+  // drives the slice pins, so the row is on out_data while the strobe is
+  // in stage CAPTURE.
   localparam int PIN_STAGE = 1;
   localparam int CAPTURE   = PIN_STAGE + OUT_LATENCY;
 
   typedef struct packed {
-    logic        high;
-    logic        last;
-    logic        job_end;
-    logic [15:0] tag;
+    logic high;
+    logic last;
+    logic job_end;
   } beat_info_t;
 
   // ----------------------------------------------------------------
@@ -67,6 +67,7 @@ module sfc_concentrator
   logic signed [9:0] credit;
   logic [7:0]        depth;
   logic [7:0]        depth_pending;
+  logic signed [8:0] depth_delta;
   logic              depth_change;
   logic              depth_apply;
   logic              credit_open;
@@ -89,7 +90,8 @@ module sfc_concentrator
   end
 
   // A new depth waits for the gap between bands. The count then moves by
-  // the change in depth and may stay below zero until beats come back.
+  // the change in depth, which is found when the depth arrives, and may
+  // stay below zero until beats come back.
   assign depth_apply = depth_change && beat == '0;
   assign credit_open = credit > 10'sd0;
 
@@ -109,7 +111,7 @@ module sfc_concentrator
 
       if (depth_apply) begin
         depth  <= depth_pending;
-        credit <= credit + 10'(credit_return) + 10'(depth_pending) - 10'(depth);
+        credit <= credit + 10'(depth_delta) + 10'(credit_return);
       end else if (strobe && !credit_return) begin
         credit <= credit - 10'sd1;
       end else if (credit_return && !strobe && credit != 10'(depth)) begin
@@ -118,21 +120,35 @@ module sfc_concentrator
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (depth_write) begin
+      depth_delta <= 9'(depth_value) - 9'(depth_apply ? depth_pending : depth);
+    end
+  end
+
   // ----------------------------------------------------------------
   // Rows ready in each slice
   // ----------------------------------------------------------------
-  logic [1:0][6:0] rows_added;
+  // pnl_add comes from the slice links' registers. The strobe is late,
+  // so both counts are prepared and it only selects.
   logic [1:0][7:0] rows;
+  logic [1:0][7:0] rows_kept;
+  logic [1:0][7:0] rows_sent;
   logic [1:0]      slice_strobe;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      rows_kept[side] = rows[side] + 8'(pnl_add[side]);
+      rows_sent[side] = rows_kept[side] - 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rows_added <= '0;
-      rows       <= '0;
+      rows <= '0;
     end else begin
-      rows_added <= pnl_add;
       for (int side = 0; side < 2; side++) begin
-        rows[side] <= rows[side] + 8'(rows_added[side]) - 8'(slice_strobe[side]);
+        rows[side] <= slice_strobe[side] ? rows_sent[side] : rows_kept[side];
       end
     end
   end
@@ -148,7 +164,6 @@ module sfc_concentrator
   logic [11:0] band;
   logic [8:0]  pair;
   logic        final_pair;
-  logic [11:0] sequence_number;
   logic        lone_low;
 
   assign lone_low = odd && final_pair;
@@ -161,33 +176,32 @@ module sfc_concentrator
     slice_strobe[1] = strobe && !lone_low;
   end
 
+  // The job's shape, qualified by job_active
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      id        <= job_id;
+      last_band <= job_bands - 12'd1;
+      last_pair <= 9'((job_strips - 10'd1) >> 1);
+      odd       <= job_strips[0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      job_active      <= 1'b0;
-      id              <= '0;
-      last_band       <= '0;
-      last_pair       <= '0;
-      odd             <= 1'b0;
-      band            <= '0;
-      pair            <= '0;
-      final_pair      <= 1'b0;
-      sequence_number <= '0;
-      beat            <= '0;
+      job_active <= 1'b0;
+      band       <= '0;
+      pair       <= '0;
+      final_pair <= 1'b0;
+      beat       <= '0;
     end else if (job_start) begin
-      job_active      <= 1'b1;
-      id              <= job_id;
-      last_band       <= job_bands - 12'd1;
-      last_pair       <= 9'((job_strips - 10'd1) >> 1);
-      odd             <= job_strips[0];
-      band            <= '0;
-      pair            <= '0;
-      final_pair      <= job_strips <= 10'd2;
-      sequence_number <= '0;
-      beat            <= '0;
+      job_active <= 1'b1;
+      band       <= '0;
+      pair       <= '0;
+      final_pair <= job_strips <= 10'd2;
+      beat       <= '0;
     end else if (strobe) begin
       beat <= beat + 6'd1;
       if (band_end) begin
-        sequence_number <= sequence_number + 12'd1;
         if (band == last_band) begin
           band       <= '0;
           pair       <= pair + 9'd1;
@@ -212,17 +226,16 @@ module sfc_concentrator
   assign strobe_info.high    = !lone_low;
   assign strobe_info.last    = beat == 6'd63;
   assign strobe_info.job_end = band_end && band == last_band && final_pair;
-  assign strobe_info.tag     = {id, sequence_number};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
-      pnl_strobe  <= '0;
     end else begin
       stage_valid <= {stage_valid[CAPTURE-1:0], strobe};
-      pnl_strobe  <= {stage_valid[0] && stage_info[0].high, stage_valid[0]};
     end
   end
+
+  assign pnl_strobe = {stage_valid[0] && stage_info[0].high, stage_valid[0]};
 
   always_ff @(posedge clk) begin
     stage_info[0] <= strobe_info;
@@ -234,12 +247,24 @@ module sfc_concentrator
   // ----------------------------------------------------------------
   // Beat register
   // ----------------------------------------------------------------
-  logic       capture;
-  beat_info_t captured;
-  logic       beat_clk;
+  // The band number of the tag is counted as beats are captured. A job
+  // starts only after the last beat of the one before has left, so the
+  // count restarts with it.
+  logic        capture;
+  beat_info_t  captured;
+  logic        beat_clk;
+  logic [11:0] sequence_number;
 
   assign capture  = stage_valid[CAPTURE];
   assign captured = stage_info[CAPTURE];
+
+  always_ff @(posedge clk) begin
+    if (rst || job_start) begin
+      sequence_number <= '0;
+    end else if (capture && captured.last) begin
+      sequence_number <= sequence_number + 12'd1;
+    end
+  end
 
   sfc_clock_gate u_beat_gate (
     .clk         (clk),
@@ -248,11 +273,17 @@ module sfc_concentrator
     .gated_clk   (beat_clk)
   );
 
-  // The high half is zero for the last pair of an odd strip count.
+  // The high half is zero for the last pair of an odd strip count. The
+  // beat is held inverted, so that the inverting flop output drives the
+  // port and the zeroing gate of the high half takes the inversion.
+  logic [BEAT_BITS-1:0] tile_data_n;
+
   always_ff @(posedge beat_clk) begin
-    tile_data <= {captured.high ? out_data[1] : ROW_BITS'(0), out_data[0]};
-    tile_tag  <= captured.tag;
+    tile_data_n <= ~{captured.high ? out_data[1] : ROW_BITS'(0), out_data[0]};
+    tile_tag    <= {id, sequence_number};
   end
+
+  assign tile_data = ~tile_data_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -357,7 +388,6 @@ module sfc_concentrator
       stream_side   <= 1'b0;
       link_request  <= 1'b0;
       link_valid    <= 1'b0;
-      out_cw_credit <= '0;
     end else begin
       if (link_grant) begin
         streaming   <= 1'b1;
@@ -367,9 +397,11 @@ module sfc_concentrator
       end
       link_request  <= pick_any && !streaming && !link_grant;
       link_valid    <= streaming;
-      out_cw_credit <= queue_pop;
     end
   end
+
+  // A word's credit is registered in its slice's link.
+  assign out_cw_credit = queue_pop;
 
   sfc_clock_gate u_link_gate (
     .clk         (clk),

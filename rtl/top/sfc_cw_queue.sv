@@ -27,47 +27,26 @@ module sfc_cw_queue
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS:0]   count;
+  logic                  settle;
+  logic [INDEX_BITS-1:0] settle_index;
+  logic [27:0]           settled_addr;
+  logic                  settled_last;
   logic                  tail_open;
   logic [25:0]           tail_line;
   logic [1:0]            tail_position;
   logic [3:0]            idle;
-  logic [25:0]           push_line;
-  logic [1:0]            push_position;
-  logic                  push_starts;
-  logic                  push_ends;
+  logic [25:0]           settled_line;
+  logic [1:0]            settled_position;
+  logic                  settled_starts;
+  logic                  settled_ends;
   logic                  later_start;
-
-  // ----------------------------------------------------------------
-  // Grouping
-  // ----------------------------------------------------------------
-  // A word starts a group unless it continues the open line upward. A
-  // group closes on a strip end, on its top word, or after IDLE_LIMIT
-  // cycles without a word.
-  assign push_line     = push_word.addr[27:2];
-  assign push_position = push_word.addr[1:0];
-  assign push_starts   = !tail_open || push_line != tail_line || push_position <= tail_position;
-  assign push_ends     = push_word.last || push_position == 2'd3;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tail_open     <= 1'b0;
-      tail_line     <= '0;
-      tail_position <= '0;
-      idle          <= '0;
-    end else if (push) begin
-      tail_open     <= !push_ends;
-      tail_line     <= push_line;
-      tail_position <= push_position;
-      idle          <= '0;
-    end else if (tail_open) begin
-      tail_open <= idle != 4'(IDLE_LIMIT - 1);
-      idle      <= idle + 4'd1;
-    end
-  end
 
   // ----------------------------------------------------------------
   // Storage
   // ----------------------------------------------------------------
+  // A word is stored straight from the slice's pins and joins the queue
+  // a cycle later, once its group flags are known, so that no logic
+  // sits on the transport from the slice.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
     logic     entry_clk;
     cw_word_t entry_word;
@@ -88,19 +67,66 @@ module sfc_cw_queue
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      starts      <= '0;
-      ends        <= '0;
       write_index <= '0;
-      read_index  <= '0;
-      count       <= '0;
+      settle      <= 1'b0;
     end else begin
-      if (push) begin
-        starts[write_index] <= push_starts;
-        ends[write_index]   <= push_ends;
-      end
       write_index <= write_index + INDEX_BITS'(push);
-      read_index  <= read_index + INDEX_BITS'(pop);
-      count       <= count + (INDEX_BITS+1)'(push) - (INDEX_BITS+1)'(pop);
+      settle      <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settle_index <= write_index;
+  end
+
+  assign settled_addr = words[settle_index].addr;
+  assign settled_last = words[settle_index].last;
+
+  // ----------------------------------------------------------------
+  // Grouping
+  // ----------------------------------------------------------------
+  // A word starts a group unless it continues the open line upward. A
+  // group closes on a strip end, on its top word, or after IDLE_LIMIT
+  // cycles without a word.
+  assign settled_line     = settled_addr[27:2];
+  assign settled_position = settled_addr[1:0];
+  assign settled_starts   = !tail_open || settled_line != tail_line || settled_position <= tail_position;
+  assign settled_ends     = settled_last || settled_position == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_open <= 1'b0;
+    end else if (settle) begin
+      tail_open <= !settled_ends;
+    end else if (tail_open) begin
+      tail_open <= idle != 4'(IDLE_LIMIT - 1);
+    end
+  end
+
+  // The open line and its idle count, qualified by tail_open
+  always_ff @(posedge clk) begin
+    if (settle) begin
+      tail_line     <= settled_line;
+      tail_position <= settled_position;
+      idle          <= '0;
+    end else if (tail_open) begin
+      idle <= idle + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      starts     <= '0;
+      ends       <= '0;
+      read_index <= '0;
+      count      <= '0;
+    end else begin
+      if (settle) begin
+        starts[settle_index] <= settled_starts;
+        ends[settle_index]   <= settled_ends;
+      end
+      read_index <= read_index + INDEX_BITS'(pop);
+      count      <= count + (INDEX_BITS+1)'(settle) - (INDEX_BITS+1)'(pop);
     end
   end
 
@@ -124,6 +150,6 @@ module sfc_cw_queue
                         || (count > (INDEX_BITS+1)'(1) ? starts[read_index + INDEX_BITS'(1)] : !tail_open);
 
   assert property (@(posedge clk) disable iff (rst)
-    push |-> count != (INDEX_BITS+1)'(DEPTH) || pop);
+    push |-> count + (INDEX_BITS+1)'(settle) != (INDEX_BITS+1)'(DEPTH) || pop);
 
 endmodule

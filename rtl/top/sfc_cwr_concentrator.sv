@@ -82,10 +82,7 @@ module sfc_cwr_concentrator
       assembling <= 1'b0;
       source     <= '0;
       cwr_valid  <= 1'b0;
-      cwr_addr   <= '0;
-      cwr_strb   <= '0;
       cwr_last   <= 1'b0;
-      line_slot  <= '0;
     end else begin
       link_grant <= '0;
       if (grant) begin
@@ -103,20 +100,28 @@ module sfc_cwr_concentrator
       end
 
       if (arriving) begin
-        if (arriving_word.first) begin
-          cwr_strb  <= '0;
-          cwr_addr  <= arriving_word.word.addr[27:2];
-          line_slot <= arriving_word.word.slot;
-        end
-        cwr_strb[lane*16 +: 16] <= arriving_word.word.strb;
-        cwr_last                <= line_last;
+        cwr_last <= line_last;
       end
     end
   end
 
+  // Address and byte enables of the line, qualified by cwr_valid
+  always_ff @(posedge clk) begin
+    if (arriving) begin
+      if (arriving_word.first) begin
+        cwr_strb  <= '0;
+        cwr_addr  <= arriving_word.word.addr[27:2];
+        line_slot <= arriving_word.word.slot;
+      end
+      cwr_strb[lane*16 +: 16] <= arriving_word.word.strb;
+    end
+  end
+
+  // Lanes are held inverted, so that the inverting flop output drives
+  // the port and the link mux takes the inversion.
   for (genvar index = 0; index < 4; index++) begin : gen_lane
     logic                 lane_clk;
-    logic [FILL_BITS-1:0] lane_data;
+    logic [FILL_BITS-1:0] lane_data_n;
 
     sfc_clock_gate u_gate (
       .clk         (clk),
@@ -126,10 +131,10 @@ module sfc_cwr_concentrator
     );
 
     always_ff @(posedge lane_clk) begin
-      lane_data <= arriving_word.word.data;
+      lane_data_n <= ~arriving_word.word.data;
     end
 
-    assign cwr_data[index*FILL_BITS +: FILL_BITS] = lane_data;
+    assign cwr_data[index*FILL_BITS +: FILL_BITS] = ~lane_data_n;
   end
 
   assert property (@(posedge clk) disable iff (rst)
@@ -139,22 +144,39 @@ module sfc_cwr_concentrator
   // Write record and responses
   // ----------------------------------------------------------------
   logic [SLOT_BITS:0]     records [RECORD_DEPTH];
-  logic [RECORD_BITS-1:0] record_write;
-  logic [RECORD_BITS-1:0] record_read;
+  logic [RECORD_BITS-1:0] oldest;
   logic                   response;
   logic                   response_err;
+  logic                   record_clk;
 
-  // Each write's slot and strip end, in port order.
-  always_ff @(posedge clk) begin
-    if (line_done) begin
-      records[record_write] <= {arriving_word.first ? arriving_word.word.slot : line_slot, line_last};
+  // Each write's slot and strip end, in port order. The record is a
+  // shift register, newest entry first, whose entries alternate in
+  // polarity, so that each loads the inverting output of the one below.
+  sfc_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (line_done),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    records[0] <= {arriving_word.first ? arriving_word.word.slot : line_slot, line_last};
+    for (int entry = 1; entry < RECORD_DEPTH; entry++) begin
+      records[entry] <= ~records[entry-1];
     end
   end
 
+  assign oldest = RECORD_BITS'(record_count - (RECORD_BITS+1)'(1));
+
+  // line_done is late, so both counts are prepared and it only selects.
+  logic [RECORD_BITS:0] count_if_none;
+  logic [RECORD_BITS:0] count_if_line;
+
+  assign count_if_none = record_count - (RECORD_BITS+1)'(response);
+  assign count_if_line = count_if_none + (RECORD_BITS+1)'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      record_write <= '0;
-      record_read  <= '0;
       record_count <= '0;
       response     <= 1'b0;
       response_err <= 1'b0;
@@ -163,14 +185,12 @@ module sfc_cwr_concentrator
       write_error  <= 1'b0;
       write_last   <= 1'b0;
     end else begin
-      record_write <= record_write + RECORD_BITS'(line_done);
-      record_read  <= record_read + RECORD_BITS'(response);
-      record_count <= record_count + (RECORD_BITS+1)'(line_done) - (RECORD_BITS+1)'(response);
+      record_count <= line_done ? count_if_line : count_if_none;
       response     <= cwr_rsp_valid;
       response_err <= cwr_rsp_err;
       write_done   <= response;
       if (response) begin
-        {write_slot, write_last} <= records[record_read];
+        {write_slot, write_last} <= records[oldest] ^ {(SLOT_BITS+1){oldest[0]}};
         write_error              <= response_err;
       end
     end

@@ -20,7 +20,7 @@ module sfc_dispatcher
   input  logic [2:0]                  completion_used,
 
   output logic [SLICES-1:0]           cmd_valid,
-  output logic [CMD_BITS-1:0]         cmd_data,
+  output logic [CMD_WORD_BITS-1:0]    cmd_data,
   input  logic [SLICES-1:0]           cmd_ready,
   input  logic [SLICES-1:0]           stat_done,
   input  logic [SLICES-1:0][15:0]     stat_errors,
@@ -43,34 +43,6 @@ module sfc_dispatcher
   input  logic                        write_error,
   input  logic                        write_last
 );
-
-  // ----------------------------------------------------------------
-  // Slice status registers
-  // ----------------------------------------------------------------
-  logic [SLICES-1:0]       ready_q;
-  logic [SLICES-1:0]       done_q;
-  logic [SLICES-1:0][15:0] errors_q;
-  logic [SLICES-1:0]       noc_err_q;
-  logic [SLICES-1:0]       panel_q;
-  logic [SLICES-1:0][7:0]  scatter_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_q   <= '0;
-      done_q    <= '0;
-      errors_q  <= '0;
-      noc_err_q <= '0;
-      panel_q   <= '0;
-      scatter_q <= '0;
-    end else begin
-      ready_q   <= cmd_ready;
-      done_q    <= stat_done;
-      errors_q  <= stat_errors;
-      noc_err_q <= stat_noc_err;
-      panel_q   <= stat_panel;
-      scatter_q <= stat_scatter;
-    end
-  end
 
   // ----------------------------------------------------------------
   // Current job
@@ -101,6 +73,7 @@ module sfc_dispatcher
   logic                 start;
   logic                 push;
   logic [2:0]           push_slice;
+  logic                 sent;
   logic                 last_strip;
 
   logic [JOB_SLOTS-1:0] slot_active;
@@ -144,7 +117,8 @@ module sfc_dispatcher
     end
   end
 
-  // Strip addresses grow by the stride, and a dense strip is 128 bytes.
+  // Strip addresses grow by the stride once a strip's words are sent,
+  // and a dense strip is 128 bytes.
   always_ff @(posedge clk) begin
     if (job_pop) begin
       strip       <= '0;
@@ -152,7 +126,7 @@ module sfc_dispatcher
       index_addr  <= desc_entry.index_base;
       value_addr  <= desc_entry.value_base;
       dense_addr  <= desc_entry.dense_base;
-    end else if (push) begin
+    end else if (sent) begin
       strip       <= strip + 10'd1;
       rowptr_addr <= rowptr_addr + rowptr_stride;
       index_addr  <= index_addr + index_stride;
@@ -175,7 +149,7 @@ module sfc_dispatcher
       end else if (start) begin
         current_started <= 1'b1;
         current_slot    <= free_slot;
-      end else if (push && last_strip) begin
+      end else if (sent && last_strip) begin
         current_valid <= 1'b0;
       end
       if (ahb_in_reset && current_valid) begin
@@ -208,16 +182,16 @@ module sfc_dispatcher
         end
       end
       if (start && expand) begin
-        port_busy[current_port]  <= 1'b1;
-        port_slot[current_port]  <= free_slot;
-        job_start[current_port]  <= 1'b1;
-        job_id                   <= current_id;
-        job_bands                <= current_bands;
-        job_strips               <= current_strips;
+        port_busy[current_port] <= 1'b1;
+        port_slot[current_port] <= free_slot;
+        job_start[current_port] <= 1'b1;
+        job_id                  <= current_id;
+        job_bands               <= current_bands;
+        job_strips              <= current_strips;
       end
       if (configure_pop) begin
         depth_write[desc_entry.port] <= 1'b1;
-        depth_value                  <= desc_entry.depth;
+        depth_value                  <= desc_entry.bands[7:0];
       end
     end
   end
@@ -225,9 +199,11 @@ module sfc_dispatcher
   // ----------------------------------------------------------------
   // Strip assignment
   // ----------------------------------------------------------------
-  // The target slice is chosen a cycle ahead, and a push is followed by
-  // one idle cycle so that the choice always sees the strips held.
+  // The target slice is chosen a cycle ahead. A strip leaves as
+  // CMD_WORDS consecutive words and is followed by one idle cycle, so
+  // that the choice always sees the strips held and the next strip.
   logic [1:0]        strips_held [SLICES];
+  logic [SLICES-1:0] ready_q;
   logic [SLICES-1:0] slice_free;
   logic [SLICES-1:0] compress_eligible;
   logic              compress_any;
@@ -237,7 +213,10 @@ module sfc_dispatcher
   logic [2:0]        expand_slice;
   logic              target_free;
   logic [2:0]        target_slice;
-  logic              pushed_last;
+  logic              sending;
+  logic              sent_last;
+  logic [2:0]        word;
+  logic [2:0]        send_slice;
 
   // A port's pair is slices k and k+3, or 6 and 7 for port 3.
   function automatic logic [1:0] port_of(input int slice);
@@ -247,6 +226,16 @@ module sfc_dispatcher
   assign low_slice    = current_port == 2'd3 ? 3'd6 : 3'(current_port);
   assign high_slice   = current_port == 2'd3 ? 3'd7 : 3'(current_port) + 3'd3;
   assign expand_slice = strip[0] ? high_slice : low_slice;
+
+  // cmd_ready comes from the far side of the top channel and is only a
+  // guard against a slice in reset, so it is registered once more here.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= '0;
+    end else begin
+      ready_q <= cmd_ready;
+    end
+  end
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -270,43 +259,50 @@ module sfc_dispatcher
     if (rst) begin
       target_free  <= 1'b0;
       target_slice <= '0;
-      pushed_last  <= 1'b0;
     end else begin
       target_free  <= expand ? slice_free[expand_slice] : compress_any;
       target_slice <= expand ? expand_slice : compress_slice;
-      pushed_last  <= push;
     end
   end
 
   assign push_slice = target_slice;
-  assign push       = current_valid && current_started && target_free && !pushed_last;
+  assign push       = current_valid && current_started && target_free && !sending && !sent_last;
+  assign sent       = sending && word == 3'(CMD_WORDS - 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd_valid <= '0;
-      tag_push  <= '0;
-      tag_slot  <= '0;
+      sending    <= 1'b0;
+      sent_last  <= 1'b0;
+      word       <= '0;
+      send_slice <= '0;
+      cmd_valid  <= '0;
+      tag_push   <= '0;
+      tag_slot   <= '0;
     end else begin
+      sent_last <= sent;
       cmd_valid <= '0;
       tag_push  <= '0;
       if (push) begin
-        cmd_valid[push_slice] <= 1'b1;
-        tag_push[push_slice]  <= !expand;
-        tag_slot              <= current_slot;
+        sending                <= 1'b1;
+        word                   <= 3'd1;
+        send_slice             <= push_slice;
+        cmd_valid[push_slice]  <= 1'b1;
+        tag_push[push_slice]   <= !expand;
+        tag_slot               <= current_slot;
+      end else if (sending) begin
+        sending                <= !sent;
+        word                   <= word + 3'd1;
+        cmd_valid[send_slice]  <= 1'b1;
       end
     end
   end
 
-  logic cmd_clk;
-
-  sfc_clock_gate u_cmd_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (scan_en),
-    .gated_clk   (cmd_clk)
-  );
-
-  strip_cmd_t next_cmd;
+  // Word w carries bits 32w+31:32w of the assignment, the last word
+  // padded with zeros.
+  strip_cmd_t                         next_cmd;
+  logic [CMD_WORDS*CMD_WORD_BITS-1:0] cmd_words;
+  logic [2:0]                         word_index;
+  logic                               cmd_clk;
 
   assign next_cmd.op          = current_op;
   assign next_cmd.transpose   = current_transpose;
@@ -318,100 +314,110 @@ module sfc_dispatcher
   assign next_cmd.dense_addr  = dense_addr;
   assign next_cmd.dense_pitch = dense_pitch;
 
+  assign cmd_words  = (CMD_WORDS*CMD_WORD_BITS)'(next_cmd);
+  assign word_index = sending ? word : 3'd0;
+
+  sfc_clock_gate u_cmd_gate (
+    .clk         (clk),
+    .enable      (push || sending),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_clk)
+  );
+
   always_ff @(posedge cmd_clk) begin
-    cmd_data <= next_cmd;
+    cmd_data <= cmd_words[word_index*CMD_WORD_BITS +: CMD_WORD_BITS];
   end
 
   // ----------------------------------------------------------------
   // Strips held by each slice
   // ----------------------------------------------------------------
   // Two entries a slice, oldest first. A panel belongs to the oldest
-  // strip that still has panels to report.
+  // strip that still has panels to report. The reported figures stay in
+  // the slice links until the event is taken.
   logic [SLOT_BITS-1:0] held_slot  [SLICES][2];
   logic [11:0]          held_left  [SLICES][2];
   logic [1:0]           held_open  [SLICES];
   logic [SLICES-1:0]    held_head;
   logic [SLICES-1:0]    panel_pending;
-  logic [SLOT_BITS-1:0] panel_slot    [SLICES];
-  logic [7:0]           panel_scatter [SLICES];
+  logic [SLOT_BITS-1:0] panel_slot [SLICES];
   logic [SLICES-1:0]    done_pending;
-  logic [SLOT_BITS-1:0] done_slot     [SLICES];
-  logic [15:0]          done_errors   [SLICES];
-  logic [SLICES-1:0]    done_noc;
+  logic [SLOT_BITS-1:0] done_slot  [SLICES];
   logic [SLICES-1:0]    panel_taken;
   logic [SLICES-1:0]    done_taken;
+
+  logic [SLICES-1:0] tail;
+  logic [SLICES-1:0] target;
+  logic [SLICES-1:0] pushed;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      tail[slice]   = held_head[slice] ^ strips_held[slice][0];
+      target[slice] = held_open[slice][held_head[slice]] ? held_head[slice] : !held_head[slice];
+      pushed[slice] = push && push_slice == 3'(slice);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        strips_held[slice]   <= '0;
-        held_slot[slice][0]  <= '0;
-        held_slot[slice][1]  <= '0;
-        held_left[slice][0]  <= '0;
-        held_left[slice][1]  <= '0;
-        held_open[slice]     <= '0;
-        panel_slot[slice]    <= '0;
-        panel_scatter[slice] <= '0;
-        done_slot[slice]     <= '0;
-        done_errors[slice]   <= '0;
+        strips_held[slice] <= '0;
+        held_open[slice]   <= '0;
       end
       held_head     <= '0;
       panel_pending <= '0;
       done_pending  <= '0;
-      done_noc      <= '0;
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        logic tail;
-        logic target;
-        logic pushed;
-
-        tail   = held_head[slice] ^ strips_held[slice][0];
-        target = held_open[slice][held_head[slice]] ? held_head[slice] : !held_head[slice];
-        pushed = push && push_slice == 3'(slice);
-
-        if (panel_q[slice]) begin
-          for (int entry = 0; entry < 2; entry++) begin
-            if (target == 1'(entry)) begin
-              held_left[slice][entry] <= held_left[slice][entry] - 12'd1;
-              held_open[slice][entry] <= held_left[slice][entry] != 12'd1;
-            end
-          end
-          panel_pending[slice]     <= 1'b1;
-          panel_slot[slice]        <= held_slot[slice][target];
-          panel_scatter[slice]     <= scatter_q[slice];
+        if (stat_panel[slice]) begin
+          held_open[slice][target[slice]] <= held_left[slice][target[slice]] != 12'd1;
+          panel_pending[slice]            <= 1'b1;
         end else if (panel_taken[slice]) begin
           panel_pending[slice] <= 1'b0;
         end
 
-        if (done_q[slice]) begin
-          done_pending[slice] <= 1'b1;
-          done_slot[slice]    <= held_slot[slice][held_head[slice]];
-          done_errors[slice]  <= errors_q[slice];
-          done_noc[slice]     <= noc_err_q[slice];
-          held_head[slice]    <= !held_head[slice];
+        if (stat_done[slice]) begin
+          done_pending[slice]                <= 1'b1;
+          held_head[slice]                   <= !held_head[slice];
           held_open[slice][held_head[slice]] <= 1'b0;
         end else if (done_taken[slice]) begin
           done_pending[slice] <= 1'b0;
         end
 
-        if (pushed) begin
-          held_slot[slice][tail] <= current_slot;
-          held_left[slice][tail] <= current_bands;
-          held_open[slice][tail] <= 1'b1;
+        if (pushed[slice]) begin
+          held_open[slice][tail[slice]] <= 1'b1;
         end
 
-        strips_held[slice] <= strips_held[slice] + 2'(pushed) - 2'(done_q[slice]);
+        strips_held[slice] <= strips_held[slice] + 2'(pushed[slice]) - 2'(stat_done[slice]);
+      end
+    end
+  end
+
+  // Slots and panel counts of the strips held, qualified by held_open
+  // and the pending flags
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (stat_panel[slice]) begin
+        held_left[slice][target[slice]] <= held_left[slice][target[slice]] - 12'd1;
+        panel_slot[slice]               <= held_slot[slice][target[slice]];
+      end
+
+      if (stat_done[slice]) begin
+        done_slot[slice] <= held_slot[slice][held_head[slice]];
+      end
+
+      if (pushed[slice]) begin
+        held_slot[slice][tail[slice]] <= current_slot;
+        held_left[slice][tail[slice]] <= current_bands;
       end
     end
   end
 
   // ----------------------------------------------------------------
-  // Status events into the job table
+  // Status events
   // ----------------------------------------------------------------
   // A strip's done waits behind its own slice's panel, so a job's sums
-  // are whole when its last strip is counted. Each kind of event takes
-  // one cycle to pick, one to read and add, and one to write back, and
-  // an event that follows one to the same job takes the sum in flight.
+  // are whole when its last strip is counted. One event of each kind is
+  // taken a cycle, registered, and added into the job table in the next.
   logic                 panel_any;
   logic [2:0]           panel_pick;
   logic                 done_any;
@@ -427,11 +433,6 @@ module sfc_dispatcher
   logic [SLOT_BITS-1:0] write_event_slot;
   logic                 write_event_error;
   logic                 write_event_last;
-  logic                 panel_follows;
-  logic                 done_follows;
-  logic                 write_follows;
-  logic [SLOT_BITS-1:0] panel_next_slot;
-  logic [SLOT_BITS-1:0] done_next_slot;
 
   sfc_rr_arbiter #(
     .N (SLICES)
@@ -462,141 +463,48 @@ module sfc_dispatcher
     done_taken[done_pick]   = done_any;
   end
 
-  // An event that follows one to the same job is marked as it is picked.
-  assign panel_next_slot = panel_slot[panel_pick];
-  assign done_next_slot  = done_slot[done_pick];
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      panel_follows <= 1'b0;
-      done_follows  <= 1'b0;
-      write_follows <= 1'b0;
+      panel_event <= 1'b0;
+      done_event  <= 1'b0;
+      write_event <= 1'b0;
     end else begin
-      panel_follows <= panel_event && panel_event_slot == panel_next_slot;
-      done_follows  <= done_event && done_event_slot == done_next_slot;
-      write_follows <= write_event && write_event_slot == write_slot;
+      panel_event <= panel_any;
+      done_event  <= done_any;
+      write_event <= write_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      panel_event         <= 1'b0;
-      panel_event_slot    <= '0;
-      panel_event_scatter <= '0;
-      done_event          <= 1'b0;
-      done_event_slot     <= '0;
-      done_event_errors   <= '0;
-      done_event_noc      <= 1'b0;
-      write_event         <= 1'b0;
-      write_event_slot    <= '0;
-      write_event_error   <= 1'b0;
-      write_event_last    <= 1'b0;
-    end else begin
-      panel_event         <= panel_any;
-      panel_event_slot    <= panel_next_slot;
-      panel_event_scatter <= panel_scatter[panel_pick];
-      done_event          <= done_any;
-      done_event_slot     <= done_next_slot;
-      done_event_errors   <= done_errors[done_pick];
-      done_event_noc      <= done_noc[done_pick];
-      write_event         <= write_done;
-      write_event_slot    <= write_slot;
-      write_event_error   <= write_error;
-      write_event_last    <= write_last;
-    end
+    panel_event_slot    <= panel_slot[panel_pick];
+    panel_event_scatter <= stat_scatter[panel_pick];
+    done_event_slot     <= done_slot[done_pick];
+    done_event_errors   <= stat_errors[done_pick];
+    done_event_noc      <= stat_noc_err[done_pick];
+    write_event_slot    <= write_slot;
+    write_event_error   <= write_error;
+    write_event_last    <= write_last;
   end
 
   // ----------------------------------------------------------------
   // Job table
   // ----------------------------------------------------------------
+  // A slot counts down the reports its job still waits for: one strip
+  // done for each strip, and for compress one last write as well.
   logic [JOB_SLOTS-1:0] slot_orphan;
-  logic [JOB_SLOTS-1:0] slot_compress;
-  logic [3:0]           slot_id             [JOB_SLOTS];
-  logic [9:0]           slot_strips         [JOB_SLOTS];
-  logic [JOB_SLOTS-1:0] slot_assigned;
-  logic [9:0]           slot_strips_done    [JOB_SLOTS];
-  logic [9:0]           slot_strips_written [JOB_SLOTS];
+  logic [3:0]           slot_id          [JOB_SLOTS];
+  logic [10:0]          slot_remaining   [JOB_SLOTS];
   logic [JOB_SLOTS-1:0] slot_tile_done;
   logic [JOB_SLOTS-1:0] slot_noc_error;
   logic [JOB_SLOTS-1:0] slot_write_error;
-  logic [25:0]          slot_errors         [JOB_SLOTS];
-  logic [21:0]          slot_panels         [JOB_SLOTS];
-  logic [19:0]          slot_scatter_sum    [JOB_SLOTS];
-  logic [JOB_SLOTS-1:0] slot_scatter_full;
-  logic [7:0]           slot_scatter_max    [JOB_SLOTS];
+  logic [25:0]          slot_errors      [JOB_SLOTS];
+  logic [21:0]          slot_panels      [JOB_SLOTS];
+  logic [19:0]          slot_scatter_sum [JOB_SLOTS];
+  logic [7:0]           slot_scatter_max [JOB_SLOTS];
   logic [JOB_SLOTS-1:0] slot_complete;
   logic [JOB_SLOTS-1:0] finish;
   logic                 finish_any;
   logic [SLOT_BITS-1:0] finish_slot;
-  logic                 completion_room;
-
-  // sums of the event in hand, and the write-back stage
-  logic [JOB_SLOTS-1:0] panel_update;
-  logic [21:0]          panel_update_count;
-  logic [19:0]          panel_update_sum;
-  logic                 panel_update_full;
-  logic [7:0]           panel_update_max;
-  logic [JOB_SLOTS-1:0] done_update;
-  logic [25:0]          done_update_errors;
-  logic                 done_update_noc;
-  logic [9:0]           done_update_strips;
-  logic [JOB_SLOTS-1:0] write_update;
-  logic                 write_update_error;
-  logic [9:0]           write_update_strips;
-
-  always_ff @(posedge clk) begin
-    logic [21:0] panels;
-    logic [19:0] scatter_sum;
-    logic        scatter_full;
-    logic [7:0]  scatter_max;
-    logic [20:0] scatter_total;
-    logic [25:0] errors;
-    logic        noc_error;
-    logic [9:0]  strips_done;
-    logic        write_failed;
-    logic [9:0]  strips_written;
-
-    panels        = panel_follows ? panel_update_count : slot_panels[panel_event_slot];
-    scatter_sum   = panel_follows ? panel_update_sum : slot_scatter_sum[panel_event_slot];
-    scatter_full  = panel_follows ? panel_update_full : slot_scatter_full[panel_event_slot];
-    scatter_max   = panel_follows ? panel_update_max : slot_scatter_max[panel_event_slot];
-    scatter_total = 21'(scatter_sum) + 21'(panel_event_scatter);
-
-    errors       = done_follows ? done_update_errors : slot_errors[done_event_slot];
-    noc_error    = done_follows ? done_update_noc : slot_noc_error[done_event_slot];
-    strips_done  = done_follows ? done_update_strips : slot_strips_done[done_event_slot];
-
-    write_failed   = write_follows ? write_update_error : slot_write_error[write_event_slot];
-    strips_written = write_follows ? write_update_strips : slot_strips_written[write_event_slot];
-
-    if (rst) begin
-      panel_update        <= '0;
-      panel_update_count  <= '0;
-      panel_update_sum    <= '0;
-      panel_update_full   <= 1'b0;
-      panel_update_max    <= '0;
-      done_update         <= '0;
-      done_update_errors  <= '0;
-      done_update_noc     <= 1'b0;
-      done_update_strips  <= '0;
-      write_update        <= '0;
-      write_update_error  <= 1'b0;
-      write_update_strips <= '0;
-    end else begin
-      panel_update        <= JOB_SLOTS'(panel_event) << panel_event_slot;
-      panel_update_count  <= panels + 22'd1;
-      panel_update_sum    <= scatter_total[19:0];
-      panel_update_full   <= scatter_full || scatter_total[20];
-      panel_update_max    <= panel_event_scatter > scatter_max ? panel_event_scatter : scatter_max;
-      done_update         <= JOB_SLOTS'(done_event) << done_event_slot;
-      done_update_errors  <= errors + 26'(done_event_errors);
-      done_update_noc     <= noc_error || done_event_noc;
-      done_update_strips  <= strips_done + 10'd1;
-      write_update        <= JOB_SLOTS'(write_event) << write_event_slot;
-      write_update_error  <= write_failed || write_event_error;
-      write_update_strips <= strips_written + 10'(write_event_last);
-    end
-  end
 
   // The lowest free slot is found a cycle ahead, and a new job's entry
   // is written one cycle after its start.
@@ -646,78 +554,78 @@ module sfc_dispatcher
     end
   end
 
+  // sums of the events in hand
+  logic [21:0] panels_next;
+  logic [20:0] scatter_total;
+  logic [19:0] scatter_sum_next;
+  logic [7:0]  scatter_max_next;
+  logic [25:0] errors_next;
+
+  assign panels_next      = slot_panels[panel_event_slot] + 22'd1;
+  assign scatter_total    = 21'(slot_scatter_sum[panel_event_slot]) + 21'(panel_event_scatter);
+  assign scatter_sum_next = scatter_total[20] ? '1 : scatter_total[19:0];
+  assign scatter_max_next = panel_event_scatter > slot_scatter_max[panel_event_slot]
+                          ? panel_event_scatter : slot_scatter_max[panel_event_slot];
+  assign errors_next      = slot_errors[done_event_slot] + 26'(done_event_errors);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_active         <= '0;
-      slot_orphan         <= '0;
-      slot_compress       <= '0;
-      slot_id             <= '{default: '0};
-      slot_strips         <= '{default: '0};
-      slot_assigned       <= '0;
-      slot_strips_done    <= '{default: '0};
-      slot_strips_written <= '{default: '0};
-      slot_tile_done      <= '0;
-      slot_noc_error      <= '0;
-      slot_write_error    <= '0;
-      slot_errors         <= '{default: '0};
-      slot_panels         <= '{default: '0};
-      slot_scatter_sum    <= '{default: '0};
-      slot_scatter_full   <= '0;
-      slot_scatter_max    <= '{default: '0};
+      slot_active <= '0;
     end else begin
-      slot_active <= slot_active & ~finish;
+      slot_active <= (slot_active & ~finish) | init;
+    end
+  end
 
-      for (int slot = 0; slot < JOB_SLOTS; slot++) begin
-        if (init[slot]) begin
-          slot_active[slot]         <= 1'b1;
-          slot_orphan[slot]         <= init_orphan;
-          slot_compress[slot]       <= init_compress;
-          slot_id[slot]             <= init_id;
-          slot_strips[slot]         <= init_strips;
-          slot_assigned[slot]       <= 1'b0;
-          slot_strips_done[slot]    <= '0;
-          slot_strips_written[slot] <= '0;
-          slot_tile_done[slot]      <= init_compress;
-          slot_noc_error[slot]      <= 1'b0;
-          slot_write_error[slot]    <= 1'b0;
-          slot_errors[slot]         <= '0;
-          slot_panels[slot]         <= '0;
-          slot_scatter_sum[slot]    <= '0;
-          slot_scatter_full[slot]   <= 1'b0;
-          slot_scatter_max[slot]    <= '0;
-        end
+  // The rest of an entry is written when its job starts and is
+  // qualified by slot_active.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < JOB_SLOTS; slot++) begin
+      logic panel_hit;
+      logic done_hit;
+      logic write_hit;
 
-        if (panel_update[slot]) begin
-          slot_panels[slot]      <= panel_update_count;
-          slot_scatter_sum[slot]  <= panel_update_sum;
-          slot_scatter_full[slot] <= panel_update_full;
-          slot_scatter_max[slot] <= panel_update_max;
-        end
+      panel_hit = panel_event && panel_event_slot == SLOT_BITS'(slot);
+      done_hit  = done_event && done_event_slot == SLOT_BITS'(slot);
+      write_hit = write_event && write_event_slot == SLOT_BITS'(slot);
 
-        if (done_update[slot]) begin
-          slot_errors[slot]      <= done_update_errors;
-          slot_noc_error[slot]   <= done_update_noc;
-          slot_strips_done[slot] <= done_update_strips;
-        end
+      if (init[slot]) begin
+        slot_orphan[slot]      <= init_orphan;
+        slot_id[slot]          <= init_id;
+        slot_remaining[slot]   <= init_compress ? {init_strips, 1'b0} : 11'(init_strips);
+        slot_tile_done[slot]   <= init_compress;
+        slot_noc_error[slot]   <= 1'b0;
+        slot_write_error[slot] <= 1'b0;
+        slot_errors[slot]      <= '0;
+        slot_panels[slot]      <= '0;
+        slot_scatter_sum[slot] <= '0;
+        slot_scatter_max[slot] <= '0;
+      end else begin
+        slot_remaining[slot] <= slot_remaining[slot] - 11'(done_hit) - 11'(write_hit && write_event_last);
+      end
 
-        if (write_update[slot]) begin
-          slot_write_error[slot]    <= write_update_error;
-          slot_strips_written[slot] <= write_update_strips;
-        end
+      if (panel_hit) begin
+        slot_panels[slot]      <= panels_next;
+        slot_scatter_sum[slot] <= scatter_sum_next;
+        slot_scatter_max[slot] <= scatter_max_next;
+      end
 
-        for (int port = 0; port < PORTS; port++) begin
-          if (job_done[port] && port_slot[port] == SLOT_BITS'(slot)) begin
-            slot_tile_done[slot] <= 1'b1;
-          end
-        end
+      if (done_hit) begin
+        slot_errors[slot]    <= errors_next;
+        slot_noc_error[slot] <= slot_noc_error[slot] || done_event_noc;
+      end
 
-        if (push && last_strip && current_slot == SLOT_BITS'(slot)) begin
-          slot_assigned[slot] <= 1'b1;
-        end
+      if (write_hit && write_event_error) begin
+        slot_write_error[slot] <= 1'b1;
+      end
 
-        if (ahb_in_reset) begin
-          slot_orphan[slot] <= 1'b1;
+      for (int port = 0; port < PORTS; port++) begin
+        if (job_done[port] && port_slot[port] == SLOT_BITS'(slot)) begin
+          slot_tile_done[slot] <= 1'b1;
         end
+      end
+
+      if (ahb_in_reset) begin
+        slot_orphan[slot] <= 1'b1;
       end
     end
   end
@@ -739,23 +647,19 @@ module sfc_dispatcher
       slot_complete <= '0;
     end else begin
       for (int slot = 0; slot < JOB_SLOTS; slot++) begin
-        slot_complete[slot] <= slot_active[slot] && !finish[slot] && slot_assigned[slot]
-                            && slot_tile_done[slot]
-                            && slot_strips_done[slot] == slot_strips[slot]
-                            && (!slot_compress[slot] || slot_strips_written[slot] == slot_strips[slot]);
+        slot_complete[slot] <= slot_active[slot] && !finish[slot]
+                            && slot_tile_done[slot] && slot_remaining[slot] == '0;
       end
     end
   end
 
   // An orphaned job's entry is dropped, and others wait for room. The
-  // entry goes to the queue from a register, so room counts it too.
-  assign completion_room = 4'(completion_used) + 4'(completion_push) < 4'd4;
-
+  // entry goes straight from the table into the queue.
   always_comb begin
     finish_any  = 1'b0;
     finish_slot = '0;
     for (int slot = JOB_SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_complete[slot] && (slot_orphan[slot] || completion_room)) begin
+      if (slot_complete[slot] && (slot_orphan[slot] || completion_used != 3'd4)) begin
         finish_any  = 1'b1;
         finish_slot = SLOT_BITS'(slot);
       end
@@ -764,34 +668,25 @@ module sfc_dispatcher
     finish[finish_slot] = finish_any;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      completion_push <= 1'b0;
-    end else begin
-      completion_push <= finish_any && !slot_orphan[finish_slot];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (finish_any) begin
-      completion_entry.id          <= slot_id[finish_slot];
-      completion_entry.noc_error   <= slot_noc_error[finish_slot];
-      completion_entry.write_error <= slot_write_error[finish_slot];
-      completion_entry.errors      <= slot_errors[finish_slot];
-      completion_entry.panels      <= slot_panels[finish_slot];
-      completion_entry.scatter_sum <= slot_scatter_full[finish_slot] ? '1 : slot_scatter_sum[finish_slot][19:4];
-      completion_entry.scatter_max <= slot_scatter_max[finish_slot];
-    end
-  end
+  assign completion_push              = finish_any && !slot_orphan[finish_slot];
+  assign completion_entry.id          = slot_id[finish_slot];
+  assign completion_entry.noc_error   = slot_noc_error[finish_slot];
+  assign completion_entry.write_error = slot_write_error[finish_slot];
+  assign completion_entry.errors      = slot_errors[finish_slot];
+  assign completion_entry.panels      = slot_panels[finish_slot];
+  assign completion_entry.scatter_sum = slot_scatter_sum[finish_slot][19:4];
+  assign completion_entry.scatter_max = slot_scatter_max[finish_slot];
 
   // ----------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------
+  // A link holds a report only until the slice's next one, so every
+  // event must be taken before that.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_check
     assert property (@(posedge clk) disable iff (rst)
-      panel_q[slice] |-> !panel_pending[slice] || panel_taken[slice]);
+      stat_panel[slice] |-> !panel_pending[slice]);
     assert property (@(posedge clk) disable iff (rst)
-      done_q[slice] |-> (!done_pending[slice] || done_taken[slice]) && strips_held[slice] != 2'd0);
+      stat_done[slice] |-> !done_pending[slice] && strips_held[slice] != 2'd0);
   end
 
 endmodule

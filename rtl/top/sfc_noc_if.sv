@@ -30,8 +30,6 @@ module sfc_noc_if
   localparam int ORDER_DEPTH = 128;
   localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
 
-  logic [3:0]                  request_valid;
-  logic [3:0][ADDR_BITS-1:0]   request_addr;
   logic [ADDR_BITS-1:0]        queue_addr [4][QUEUE_DEPTH];
   logic [3:0][QUEUE_BITS-1:0]  queue_head;
   logic [3:0][QUEUE_BITS-1:0]  queue_tail;
@@ -41,8 +39,6 @@ module sfc_noc_if
   logic                        issue_any;
   logic [1:0]                  issue_slice;
   logic [1:0]                  order_slice [ORDER_DEPTH];
-  logic [ORDER_BITS-1:0]       order_write;
-  logic [ORDER_BITS-1:0]       order_read;
   logic [ORDER_BITS:0]         order_count;
   logic                        order_room;
   logic                        response;
@@ -53,31 +49,13 @@ module sfc_noc_if
   logic [3:0][1:0]             feed_part;
 
   // ----------------------------------------------------------------
-  // Request input registers
+  // Request queues, one a slice
   // ----------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      request_valid <= '0;
-    end else begin
-      request_valid <= rd_valid;
-    end
-  end
-
+  // Requests come from the slice links' registers.
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
       if (rd_valid[slice]) begin
-        request_addr[slice] <= rd_addr[slice];
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------
-  // Request queues, one a slice
-  // ----------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      if (request_valid[slice]) begin
-        queue_addr[slice][queue_tail[slice]] <= request_addr[slice];
+        queue_addr[slice][queue_tail[slice]] <= rd_addr[slice];
       end
     end
   end
@@ -89,9 +67,9 @@ module sfc_noc_if
       queue_count <= '0;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
-        queue_tail[slice]  <= queue_tail[slice] + QUEUE_BITS'(request_valid[slice]);
+        queue_tail[slice]  <= queue_tail[slice] + QUEUE_BITS'(rd_valid[slice]);
         queue_head[slice]  <= queue_head[slice] + QUEUE_BITS'(queue_pop[slice]);
-        queue_count[slice] <= queue_count[slice] + (QUEUE_BITS+1)'(request_valid[slice])
+        queue_count[slice] <= queue_count[slice] + (QUEUE_BITS+1)'(rd_valid[slice])
                                                  - (QUEUE_BITS+1)'(queue_pop[slice]);
       end
     end
@@ -180,9 +158,22 @@ module sfc_noc_if
   // ----------------------------------------------------------------
   assign response = noc_rsp_valid && noc_rsp_ready;
 
-  always_ff @(posedge clk) begin
-    if (pick_move) begin
-      order_slice[order_write] <= pick_slice;
+  // The record is a shift register, newest entry first, so entry
+  // order_count - 1 is the oldest. Entries alternate in polarity, so that
+  // each loads the inverting output of the one below it directly.
+  logic order_clk;
+
+  sfc_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (pick_move),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    order_slice[0] <= pick_slice;
+    for (int entry = 1; entry < ORDER_DEPTH; entry++) begin
+      order_slice[entry] <= ~order_slice[entry-1];
     end
   end
 
@@ -196,14 +187,10 @@ module sfc_noc_if
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_write <= '0;
-      order_read  <= '0;
       order_count <= '0;
       order_room  <= 1'b1;
     end else begin
-      order_write <= order_write + ORDER_BITS'(pick_move);
       if (response) begin
-        order_read  <= order_read + ORDER_BITS'(1);
         order_count <= count_if_response;
         order_room  <= count_if_response != (ORDER_BITS+1)'(ORDER_DEPTH);
       end else begin
@@ -220,7 +207,10 @@ module sfc_noc_if
   logic [1:0] following_slice;
   logic [1:0] third_slice;
 
-  assign third_slice       = order_slice[order_read + ORDER_BITS'(2)];
+  logic [ORDER_BITS-1:0] third_entry;
+
+  assign third_entry       = ORDER_BITS'(order_count - (ORDER_BITS+1)'(3));
+  assign third_slice       = order_slice[third_entry] ^ {2{third_entry[0]}};
   assign kept_head_slice   = order_count != '0 ? head_slice : pick_slice;
   assign popped_head_slice = order_count > (ORDER_BITS+1)'(1) ? following_slice : pick_slice;
 
@@ -249,6 +239,7 @@ module sfc_noc_if
   for (genvar slice = 0; slice < 4; slice++) begin : gen_hold
     logic                 hold_clk;
     logic [BEAT_BITS-1:0] beat;
+    logic [3:0]           quarter;
 
     sfc_clock_gate u_gate (
       .clk         (clk),
@@ -257,12 +248,19 @@ module sfc_noc_if
       .gated_clk   (hold_clk)
     );
 
-    // An error beat reaches the slice as zeros.
     always_ff @(posedge hold_clk) begin
-      beat <= noc_rsp_err ? '0 : noc_rsp_data;
+      beat <= noc_rsp_data;
     end
 
-    assign fill_data[slice] = beat[feed_part[slice]*FILL_BITS +: FILL_BITS];
+    // An error beat reaches the slice as zeros, because no quarter is
+    // selected for it.
+    always_comb begin
+      fill_data[slice] = '0;
+      for (int part = 0; part < 4; part++) begin
+        quarter[part] = feed_part[slice] == 2'(part) && !hold_err[slice];
+        fill_data[slice] |= beat[part*FILL_BITS +: FILL_BITS] & {FILL_BITS{quarter[part]}};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -322,7 +320,7 @@ module sfc_noc_if
     assert property (@(posedge clk) disable iff (rst)
       load[slice] |-> !feed_valid[slice] || feed_part[slice] == 2'd3);
     assert property (@(posedge clk) disable iff (rst)
-      request_valid[slice] |-> queue_count[slice] != (QUEUE_BITS+1)'(QUEUE_DEPTH) || queue_pop[slice]);
+      rd_valid[slice] |-> queue_count[slice] != (QUEUE_BITS+1)'(QUEUE_DEPTH) || queue_pop[slice]);
   end
 
 endmodule

@@ -11,15 +11,24 @@ package sfc_top_pkg;
   // ----------------------------------------------------------------
   localparam int SLICES    = 8;
   localparam int PORTS     = 4;
-  localparam int JOB_SLOTS = 8;
-  localparam int SLOT_BITS = 3;
+  localparam int JOB_SLOTS = 4;
+  localparam int SLOT_BITS = 2;
 
   localparam logic [7:0] CREDIT_DEPTH_RESET = 8'd32;
 
   // ----------------------------------------------------------------
+  // Scan chains
+  // ----------------------------------------------------------------
+  // Three a slice, then the top's own clk chains and one hclk chain
+  localparam int SLICE_CHAINS = 3;
+  localparam int CLK_CHAINS   = 6;
+  localparam int SCAN_CHAINS  = SLICES * SLICE_CHAINS + CLK_CHAINS + 1;
+
+  // ----------------------------------------------------------------
   // Descriptor queue entry
   // ----------------------------------------------------------------
-  // A configuration entry uses port and depth alone.
+  // A configuration entry uses port alone and carries its depth in
+  // bands[7:0].
   typedef struct packed {
     logic                 configure;
     logic [1:0]           op;
@@ -36,7 +45,6 @@ package sfc_top_pkg;
     logic [ADDR_BITS-1:0] value_stride;
     logic [ADDR_BITS-1:0] dense_base;
     logic [19:0]          dense_pitch;
-    logic [7:0]           depth;
   } descriptor_t;
 
   localparam int DESCRIPTOR_BITS = $bits(descriptor_t);
