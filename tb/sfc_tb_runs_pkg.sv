@@ -1389,6 +1389,16 @@ package sfc_tb_runs_pkg;
       if (!accepted) begin
         reg_expect(REG_STATUS, 32'h0, 32'hF13);
       end
+
+      // A doorbell that met the end of the resend runs, and its
+      // completion counts before the checks below.
+      if (accepted) begin
+        start = cycle;
+        do begin
+          reg_read(REG_DONE_COUNT, status);
+        end while (status != completed + 1 && cycle - start < 20000);
+        completed++;
+      end
       reg_expect(REG_CREDIT_DEPTH0 + 8, 6);
       reg_expect(REG_CREDIT_DEPTH0 + 12, 5);
       reg_expect(REG_DONE_COUNT, completed);
