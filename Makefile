@@ -63,9 +63,11 @@ equiv-slice-placed: $(SLICE_PLACED_NETLIST) $(BUILD)/sfc_slice/synth.v
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-# Checks of the bench in CI. Mutants join this list once the bench
-# passes, and coverage once the RTL is frozen.
-BENCH_CHECKS = lock,design,bench
+# Checks of the bench in CI. Coverage joins once the RTL is frozen.
+# Mutants run at the top alone, whose draw takes in the slice's modules
+# too, to keep CI near its 20 minutes.
+BENCH_CHECKS     = lock,design,bench
+TOP_BENCH_CHECKS = lock,design,bench,mutants
 
 SIGNOFF = signoff run -j $(THREADS)
 
@@ -77,7 +79,7 @@ bench-slice:
 	$(SIGNOFF) signoff/sfc_slice.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench/sfc_slice
 
 bench-top:
-	$(SIGNOFF) signoff/lovcen_sfc.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench/lovcen_sfc
+	$(SIGNOFF) signoff/lovcen_sfc.toml --only $(TOP_BENCH_CHECKS) --out $(BUILD)/signoff_bench/lovcen_sfc
 
 # The slice is judged on its placed layout, the top on its netlist
 # with the timing views of the placed slice.

@@ -106,14 +106,22 @@ module sfc_cwr_concentrator
   end
 
   // Address and byte enables of the line, qualified by cwr_valid
+  // Each lane's enables are written under a constant select, because a
+  // variable part-select here was read differently by the mutation
+  // flow's front end than by the simulators.
   always_ff @(posedge clk) begin
     if (arriving) begin
       if (arriving_word.first) begin
-        cwr_strb  <= '0;
         cwr_addr  <= arriving_word.word.addr[27:2];
         line_slot <= arriving_word.word.slot;
       end
-      cwr_strb[lane*16 +: 16] <= arriving_word.word.strb;
+      for (int index = 0; index < 4; index++) begin
+        if (lane == 2'(index)) begin
+          cwr_strb[index*16 +: 16] <= arriving_word.word.strb;
+        end else if (arriving_word.first) begin
+          cwr_strb[index*16 +: 16] <= '0;
+        end
+      end
     end
   end
 
