@@ -2,9 +2,9 @@
 .. 01_first_synthesis.rst  First synthesis of both levels
 .. ------------------------------------------------------------------
 
-=============================
+==============================
 Run S1 and T1: first synthesis
-=============================
+==============================
 
 The full RTL of both levels was synthesized at the slow corner with the
 project's synthesis script, the slice whole with its 19 memories and the

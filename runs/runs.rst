@@ -34,6 +34,18 @@ placed area that the legalizer reports. T4 ran on a scratch copy of the
 top's flow with the slice links held in place and a slice view that
 holds every slice pin to its 350 ps budget.
 
+The testbench and mutant runs are listed below.
+
+===== ===================================== ========================= ==========
+Run   Check                                 Result                    Commit
+===== ===================================== ========================= ==========
+B1    bench, twelve runs                    0 passed                  before 4c5587d
+B2    bench, twelve runs                    11 passed, 7,344 rows     before a03d698
+B3    bench, twelve runs                    12 passed, 7,240 rows     a03d698
+M1    mutants, top draw                     22 of 30 all (73%),       9458813
+                                            15 of 20 control (75%)
+===== ===================================== ========================= ==========
+
 2 Records
 =========
 
