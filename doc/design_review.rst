@@ -115,14 +115,14 @@ S6   high     Raising a credit depth never took  The count moves by the depth's 
 S7   high     An empty pair-row 1 was never      Every pair-row takes at least one  Run edge
               written and kept the previous      cycle with a full first write
               panel's data
-S8   medium   Tag, scatter sum, jobs in flight,  Each field's wrap or saturation    Interface register map
-              dense pitch and error counts were  is stated, and out-of-range jobs
+S8   medium   Tag, scatter sum, jobs in flight,  Each field's wrap or saturation    Run csr (refused jobs); wrap
+              dense pitch and error counts were  is stated, and out-of-range jobs   and saturation not yet tested
               narrower than the largest job      are refused
 S9   medium   Row-pointer slots free 26 cycles   Round trip limit stated as 100     Run workload
               after the round trip, so 110       cycles
               cycles fell behind
-S10  medium   A depth write waited behind a job  Depth entries are taken in queue   Run credits
-              that waited for its port, unlike   order, and the interface says so
+S10  medium   A depth write waited behind a job  Depth entries are taken in queue   No run yet, listed in the
+              that waited for its port, unlike   order, and the interface says so   test plan as not tested
               the stated next-band rule
 S11  medium   A completion overwrote DONE_*      Completion queue shown in DONE_*,  Runs csr and compress
               while software read them           taken by a write to DONE_JOB
