@@ -78,10 +78,10 @@ R3   high     A core reset alone dropped a       The AHB side resends every cred
               while the register still showed    refuses doorbells until then
               it, so 64 beats could go into 16
               places
-R4   medium   One outstanding row-pointer beat   Two row-pointer beats outstanding  Run workload (latency up to
-              and 16 cycles of drain limit the   into a 32-entry staging register,  100 cycles)
-              round trip to 48 cycles, and 100   full rate up to 100 cycles of
-              cycles gives 4.4 rows a cycle      round trip
+R4   medium   One outstanding row-pointer beat   Three row-pointer beats            Run workload (latency up to
+              and 16 cycles of drain limit the   outstanding into a 48-entry        100 cycles)
+              round trip to 48 cycles, and 100   staging register, full rate up to
+              cycles gives 4.4 rows a cycle      about 140 cycles of round trip
 R5   high     A compress job was reported done   Completion only after the last     Run compress (responses held
               from the slices while its writes   write response, with the write     80 cycles)
               were still unanswered, and a       error in the job's status

@@ -125,7 +125,7 @@ Descriptor          Holds the running and the queued strip, fetches row
                     pointers, walks them band by band and issues the
                     sequential index and value reads (and, for compress,
                     dense row reads) into reserved space
-Row-pointer buffer  256 x 32 single-port memory behind a 32-entry staging
+Row-pointer buffer  256 x 32 single-port memory behind a 48-entry staging
                     register that drains one pointer a cycle
 Index, value banks  64 x 256 single-port memories, each a FIFO of 16-entry
                     words of its stream, reading one word ahead into an
@@ -150,14 +150,40 @@ Compaction          For compress, places each tile row's nonzeros by the
 ----------------------------
 
 A slice asks for a beat only into space that is free for it. Row
-pointers are read one beat (16 pointers) at a time, with up to two beats
-outstanding, into a 32-entry staging register that drains into the
-row-pointer buffer at one pointer a cycle. Index and value beats (32
-entries, two bank words) are asked for only while the bank has two free
-words for each beat outstanding. At 20% density a slice uses 3.2
-entries of each stream a cycle, so a round trip of 100 cycles needs 20
-words of each bank in flight, against 64 words held. Requests of the
-four kinds are taken in a fixed rotation among those that have space.
+pointers are read one beat (16 pointers) at a time, with up to three
+beats outstanding, into a 48-entry staging register that drains into the
+row-pointer buffer at one pointer a cycle. Index and value beats are
+requested as the row pointers arrive, from entry 0 of the strip up to
+the highest pointer drained so far, rounded up to whole beats. An index
+beat holds 32 entries, and a value beat 32 values or, for a
+blocked-sparse strip, two blocks. Either is asked for only while its
+bank has two free words for each beat outstanding. At 20% density a
+slice uses 3.2 entries of each stream a cycle, so a round trip of 100
+cycles needs 20 words of each bank in flight, against 64 words held.
+For compress, dense rows are read from ``dense_addr`` on, two beats a
+row and one row every ``dense_pitch``, both counted in 64-byte beats.
+
+The limits on a slice's reads are listed below.
+
+=============================== ====== ====================================
+Limit                           Value  Set by
+=============================== ====== ====================================
+Requests pushed, not credited   4      RD_CREDITS, the slice's request
+                                       queue in the NoC interface
+Cycles between two pushes       4      Fill path, one beat in four cycles
+Beats outstanding               64     Record of request kinds
+Row-pointer beats outstanding   3      Staging register, 16 entries a beat
+Index or value words committed  64     Bank depth, two words a beat
+=============================== ====== ====================================
+
+Requests of the four kinds are taken in a fixed rotation among those
+that have space. The spacing of pushes matches the rate at which the
+fill path takes beats, so one slice's requests are spread among the
+other slices' at the NoC port, where a response waits while its slice's
+holding register is still feeding.
+
+An error beat is taken as zeros, and the usual rules for malformed
+entries then apply to it.
 
 The index and value banks are single-port. A pending fill write (two
 quarters make one 256-bit word) takes the port ahead of a read, and the
@@ -174,27 +200,41 @@ advance writes a panel row as two pair-rows: pair-row 0 holds tiles 0
 and 1 (strip columns 0 to 31), pair-row 1 holds tiles 2 and 3 (columns
 32 to 63).
 
-For pair-row 0 the advance is the index of the first presented lane
-whose column lies in the strip's upper half (strip columns 32 to 63), or
-that lies beyond the row's end, and 16 if there is none. Out-of-strip
-entries are therefore taken by the pair-row in progress and dropped. For
-pair-row 1 the advance is the number of presented lanes up to the row's
-end, so pair-row 1 ends only at the row's end. The read pointer grows by
-the advance in the same cycle. A pair-row with more than 16 entries
-takes a cycle for each 16. Every pair-row takes at least one cycle, even
-when empty, so that it is written with zeros. While the window holds
-fewer than 16 entries and fewer than the row's remaining entries, the
-advance waits.
+Each row takes the entries from its start up to its end pointer, and
+the next row starts at the highest pointer read so far. A row whose end
+pointer lies below its start is empty and is counted once as malformed.
+
+Pair-row 0 ends at the first entry whose column lies in the strip's
+columns 32 to 63, or at the row's end. Its advance is the index of the
+first presented lane that ends it, and 16 if there is none. A column
+outside the strip never ends pair-row 0, so such an entry is taken by
+the pair-row in progress and dropped, and a lower column after it can
+still be written. For pair-row 1 the advance is the number of presented
+lanes up to the row's end, so pair-row 1 ends only at the row's end. The
+read pointer grows by the advance in the same cycle. A pair-row with
+more than 16 entries takes a cycle for each 16. Every pair-row takes at
+least one cycle, even when empty, so that it is written with zeros.
+While the window holds fewer than 16 entries and fewer than the row's
+remaining entries, the advance waits.
 
 Lanes that the advance consumes are checked one cycle later. A lane is
-written when its column lies in the pair-row's half of the strip and is
-above the highest in-strip column that the row has had before it.
-Otherwise it is dropped and counted as malformed. That order check uses
-a running maximum that restarts at each row, so one bad column never
-stalls the rest of the strip.
+written when its column lies in the strip and is above the highest
+in-strip column of its row so far. Otherwise it is dropped and counted
+as malformed. Pair-row 1 opens with a column from 32 up, so a lower
+column after it is dropped by the same rule. The running maximum
+restarts at each row, so one bad column never stalls the rest of the
+strip. The strip's count of malformed entries on ``stat_errors``
+saturates at 0xFFFF.
 
 Blocked-sparse strips take one block a cycle from the index window and
-one value word a cycle from the value bank.
+one value word a cycle from the value bank. A block is written when its
+column lies in the strip, is a multiple of four and is above the highest
+block column of its block row so far.
+
+Every pair-row, every consumed block and every empty block row gives
+one scatter beat (``scatter_beat_t`` of ``sfc_pkg``). A beat that writes
+no lane has ``lane_en`` zero, and the first beat of a pair-row still
+clears it.
 
 3.5 Dense bank map
 ------------------
@@ -231,7 +271,9 @@ until all 64 columns have been sent, so a transposed job runs at about
 two thirds of the untransposed rate.
 
 Compress writes each dense row from ``fill_data``, eight elements a
-quarter, through the write mask.
+quarter, through the write mask. Each quarter gives one dense beat with
+``lane_en`` 0x00FF, and ``first`` is set on quarter 0 and ``last`` on
+quarter 7 of each dense row.
 
 3.7 Read, unskew and output
 ---------------------------
@@ -316,10 +358,15 @@ stat_done, stat_panel            Slice to hub          Every cycle
 pnl_add                          Slice to concentrator Every cycle
 stat_errors, stat_noc_err        Slice to hub          With stat_done
 stat_scatter                     Slice to hub          With stat_panel
+scan_in, scan_out                Ports to slice to     Every cycle
+                                 ports
 ================================ ===================== ===============
 
 The held status stays in the link until the slice's next report, and
-the dispatcher reads it from there when it takes the event. The links
+the dispatcher reads it from there when it takes the event. The scan
+stages are plain registers without reset, one on each chain's way into
+the slice and one on its way out, so that the scan ports meet a
+register in the top channel and not a lower slice's pin. The links
 add a cycle each way to a slice's NoC round trip and to its request
 credit loop. The concentrators' pin stage is the link's register, so the
 links add nothing to the tile port latency. A slice enters and leaves
@@ -452,9 +499,12 @@ The modes are ``func`` (scan_en 0, test_mode 0) and ``shift`` (scan_en 1,
 test_mode 1). Clock gates are ICGx1 cells behind a wrapper, one a unit
 enable plus those that synthesis infers, with their test enable tied to
 ``scan_en``. No chain is longer than 4,000 flops, and no chain ends on a
-synchronizer's first stage. The slice's 8,446 flops take three chains.
-The top's own 19,410 clk flops, with a 10% margin, take six chains of
-about 3,240 flops, and its 1,380 hclk flops take one. The chains' ports
+synchronizer's first stage. The slice's 8,960 flops take three chains,
+and each of the 24 chains through the slices holds one slice chain
+between two link stages, so it is two flops longer than the slice's
+chain. The top's own 19,410 clk flops, with a 10% margin, take six
+chains of about 3,240 flops, and its 1,380 hclk flops take one. The
+link stages belong to no chain of the top's own. The chains' ports
 are listed in the interface document.
 
 6 Budgets
@@ -496,9 +546,14 @@ of 15%.
 
 Each row-pointer beat serves one panel, that is 64 cycles of output.
 A staging slot comes free about 26 cycles after the round trip (four
-fill cycles, 16 cycles of drain and the register stages), so two beats
-outstanding keep the row-pointer buffer ahead for a round trip of up to
-100 cycles.
+fill cycles, 16 cycles of drain and the register stages). With the link
+and pin stages, a NoC latency of 100 cycles gives a round trip of about
+116 cycles at the slice. Three beats outstanding keep the row-pointer
+buffer ahead for a round trip of up to 3 x 64 - 26 = 166 cycles, which
+is more than the 147 cycles at which a port's 128 outstanding requests
+run out at 0.87 beats a cycle. Two beats would cover only 102 cycles. A
+fourth beat would only fetch pointers earlier, into fill slots that the
+index and value beats need at the start of a strip.
 
 6.3 IR drop
 -----------

@@ -53,7 +53,7 @@ module sfc_cwr_memory (
       release_cycles = 0;
       pending.delete();
       held = 0;
-      if (reset_cycles > RESET_GRACE && cwr_valid !== 1'b0) begin
+      if (reset_cycles > reset_grace() && cwr_valid !== 1'b0) begin
         fail($sformatf("cwr_valid is %b in core reset", cwr_valid));
       end
       cwr_rsp_valid <= 1'b0;
@@ -81,6 +81,7 @@ module sfc_cwr_memory (
         item.due    = last_due;
         pending.push_back(item);
         cwr_writes++;
+        cwr_peak_pending = pending.size() > cwr_peak_pending ? pending.size() : cwr_peak_pending;
       end else if (cwr_valid !== 1'b0 && cwr_valid !== 1'b1) begin
         fail($sformatf("cwr_valid is %b", cwr_valid));
       end

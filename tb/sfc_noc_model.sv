@@ -71,10 +71,10 @@ module sfc_noc_model (
       pending.delete();
       burst = 0;
       held  = 0;
-      if (reset_cycles > RESET_GRACE && req_valid !== 1'b0) begin
+      if (reset_cycles > reset_grace() && req_valid !== 1'b0) begin
         fail($sformatf("NoC port %0d req_valid is %b in core reset", n, req_valid));
       end
-      if (reset_cycles > RESET_GRACE && rsp_ready !== 1'b0) begin
+      if (reset_cycles > reset_grace() && rsp_ready !== 1'b0) begin
         fail($sformatf("NoC port %0d rsp_ready is %b in core reset", n, rsp_ready));
       end
       stray     = noc_stray_response[n];

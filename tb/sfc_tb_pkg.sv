@@ -33,8 +33,16 @@ package sfc_tb_pkg;
   localparam bit [31:0] ID_VALUE      = 32'h5FC0_0100;
   localparam int        DEFAULT_DEPTH = 32;
 
-  // Cycles that the core reset takes to reach the ports after rst_n falls
-  localparam int RESET_GRACE = 12;
+  // Cycles that the core reset takes to reach the ports after rst_n falls.
+  // The interface allows two. One more is given because the mutation
+  // netlist applies the synchronizer's asynchronous clear only at the next
+  // clk edge, and its unmutated runs must pass.
+  localparam int RESET_GRACE = 3;
+
+  // At power-up rst_n is low from the start, with no falling edge to clear
+  // the synchronizer, so the ports are only judged once the reset has had
+  // time to pass its pipeline from the first clock edge.
+  localparam int POWER_UP_GRACE = 12;
 
   // Cycles after rst_n rises in which no port may accept a transfer
   localparam int RELEASE_GUARD = 3;
@@ -68,9 +76,14 @@ package sfc_tb_pkg;
   // ------------------------------------------------------------------
   int   hcycle       = 0;
   real  clock_period = 1.0;
-  logic core_reset_n = 1'b0;
-  bit   ahb_in_reset = 1'b1;
-  logic irq_level    = 1'b0;
+  logic core_reset_n  = 1'b0;
+  bit   core_released = 1'b0;
+  bit   ahb_in_reset  = 1'b1;
+  logic irq_level     = 1'b0;
+
+  function automatic int reset_grace();
+    return core_released ? RESET_GRACE : POWER_UP_GRACE;
+  endfunction
 
   localparam int AHB_TRANSFER    = 0;
   localparam int AHB_RESET_READ  = 1;
@@ -211,6 +224,7 @@ package sfc_tb_pkg;
   int cwr_error_at      = -1;
   int cwr_writes        = 0;
   int cwr_responses     = 0;
+  int cwr_peak_pending  = 0;
 
   // ------------------------------------------------------------------
   // Stimulus

@@ -432,7 +432,8 @@ package sfc_tb_runs_pkg;
       write_depths();
       wait_cycles(10);
       #0.3;
-      core_reset_n = 1'b1;
+      core_reset_n  = 1'b1;
+      core_released = 1'b1;
 
       wait_core_ready(400);
       reg_expect(REG_ID, ID_VALUE);
@@ -860,6 +861,43 @@ package sfc_tb_runs_pkg;
           end
         end
       end
+
+      // In one strip of each job every row repeats one column 256 times,
+      // so its pair-row takes 16 cycles and the panel at least 272. Each
+      // slice holds the long strip of one job, whose longest-panel field
+      // of DONE_SCATTER must then saturate.
+      begin
+        tb_job long_jobs [8];
+        for (int n = 0; n < 8; n++) begin
+          long_jobs[n] = new_job(OP_EXPAND_CSR, n / 2, 2, 1, 0);
+          arrays = {};
+          for (int s = 0; s < 2; s++) begin
+            if (s != n % 2) begin
+              arrays.push_back(csr_random(s, 16, 10, 0));
+              continue;
+            end
+            strip = new;
+            strip.rowptr.push_back(0);
+            for (int r = 0; r < 16; r++) begin
+              int columns [$];
+              for (int i = 0; i < 256; i++) begin
+                columns.push_back(3 * r + s);
+              end
+              csr_add_row(strip, s, columns);
+            end
+            arrays.push_back(strip);
+          end
+          place_arrays(long_jobs[n], arrays);
+          submit(long_jobs[n]);
+        end
+        wait_done(40000);
+        foreach (long_jobs[n]) begin
+          if (long_jobs[n].scatter_word[23:16] != 8'hFF) begin
+            fail($sformatf("job %0d DONE_SCATTER %h, longest panel not saturated", long_jobs[n].number,
+                           long_jobs[n].scatter_word));
+          end
+        end
+      end
       check_idle();
     endtask
 
@@ -910,8 +948,22 @@ package sfc_tb_runs_pkg;
       end
       monitor_on = 1;
       wait_done(20000);
-      cwr_delay_min = 1;
-      cwr_delay_max = 8;
+
+      // Three compress jobs write while every response comes about 250
+      // cycles late, so that dozens of writes wait for their responses and
+      // each strip end must still be found in port order.
+      cwr_ready_percent = 80;
+      cwr_delay_min     = 240;
+      cwr_delay_max     = 260;
+      cwr_peak_pending  = 0;
+      submit(compress_job_random(4, 2, 60));
+      submit(compress_job_random(3, 2, 45));
+      submit(compress_job_random(2, 1, 70));
+      wait_done(30000);
+      $display("INFO %0d writes waited for their responses at most", cwr_peak_pending);
+      cwr_ready_percent = 100;
+      cwr_delay_min     = 1;
+      cwr_delay_max     = 8;
 
       // The first job's output, expanded again, gives its dense input less
       // the dropped elements.
@@ -945,9 +997,9 @@ package sfc_tb_runs_pkg;
     // ------------------------------------------------------------------
     // Run malformed
     // ------------------------------------------------------------------
-    function void bsr_add_row(sfc_arrays strip, int columns [$]);
+    function void bsr_add_row(sfc_arrays strip, int columns [$], int shift = 0);
       foreach (columns[b]) begin
-        strip.index.push_back(16'(columns[b]));
+        strip.index.push_back(16'(columns[b] + shift));
         for (int v = 0; v < 16; v++) begin
           strip.value.push_back(random_element());
         end
@@ -955,103 +1007,124 @@ package sfc_tb_runs_pkg;
       strip.rowptr.push_back(strip.index.size());
     endfunction
 
-    task test_malformed();
-      tb_job job;
-      sfc_arrays arrays [$];
+    // Compressed rows written for strip 0 and moved to strip number s
+    function sfc_arrays malformed_rows_low(int s);
       sfc_arrays strip;
-
-      start_up();
-
-      // compressed rows, strip 0 (columns 0 to 63)
-      job   = new_job(OP_EXPAND_CSR, 0, 2, 2, 0);
+      sfc_arrays band;
       strip = new;
       strip.rowptr.push_back(0);
-      csr_add_row(strip, 0, {3, 70});
-      csr_add_row(strip, 0, {5});
-      csr_add_row(strip, 0, {40, 5, 6});
-      csr_add_row(strip, 0, {70, 5});
-      csr_add_row(strip, 0, {10, 10});
-      csr_add_row(strip, 0, {65535});
-      csr_add_row(strip, 0, {31, 32});
-      csr_add_row(strip, 0, {33, 31});
-      csr_add_row(strip, 0, {20, 64, 21, 100, 50});
-      csr_add_row(strip, 0, {2, 9, 30, 35, 36, 63});
+      csr_add_row(strip, s, {3, 70});
+      csr_add_row(strip, s, {5});
+      csr_add_row(strip, s, {40, 5, 6});
+      csr_add_row(strip, s, {70, 5});
+      csr_add_row(strip, s, {10, 10});
+      csr_add_row(strip, s, {65535});
+      csr_add_row(strip, s, {31, 32});
+      csr_add_row(strip, s, {33, 31});
+      csr_add_row(strip, s, {20, 64, 21, 100, 50});
+      csr_add_row(strip, s, {2, 9, 30, 35, 36, 63});
 
       // Row 10 ends below the position reached and row 11 starts behind it.
-      csr_add_row(strip, 0, {1, 2, 3});
-      csr_add_row(strip, 0, {4, 5});
+      csr_add_row(strip, s, {1, 2, 3});
+      csr_add_row(strip, s, {4, 5});
       strip.rowptr[11] = strip.rowptr[10] - 2;
-      csr_add_row(strip, 0, {6, 7, 8});
-      csr_add_row(strip, 0, {9});
-      csr_add_row(strip, 0, {12, 13});
-      csr_add_row(strip, 0, {14});
-      begin
-        sfc_arrays band;
-        band = csr_random(0, 14, 20, 0);
-        for (int r = 1; r <= 14; r++) begin
-          strip.rowptr.push_back(strip.index.size() + band.rowptr[r]);
-        end
-        foreach (band.index[i]) begin
-          strip.index.push_back(band.index[i]);
-          strip.value.push_back(band.value[i]);
-        end
+      csr_add_row(strip, s, {6, 7, 8});
+      csr_add_row(strip, s, {9});
+      csr_add_row(strip, s, {12, 13});
+      csr_add_row(strip, s, {14});
+      band = csr_random(s, 14, 20, 0);
+      for (int r = 1; r <= 14; r++) begin
+        strip.rowptr.push_back(strip.index.size() + band.rowptr[r]);
+      end
+      foreach (band.index[i]) begin
+        strip.index.push_back(band.index[i]);
+        strip.value.push_back(band.value[i]);
       end
 
+      // Row 16 ends below its start. Its pair-rows wait for room while the
+      // banks still hold band 0, with row 17 next in the row queue.
+      strip.rowptr[17] = strip.rowptr[16] - 1;
+
       // a decreasing pair in the strip's last two rows
-      csr_add_row(strip, 0, {1, 2, 3});
-      csr_add_row(strip, 0, {4});
+      csr_add_row(strip, s, {1, 2, 3});
+      csr_add_row(strip, s, {4});
       strip.rowptr[31] = strip.rowptr[30] - 2;
       strip.rowptr[32] = strip.rowptr[30] - 2;
-      arrays.push_back(strip);
+      return strip;
+    endfunction
 
-      // strip 1 (columns 64 to 127), with junk before its first row pointer
+    // Compressed rows written for strip 1, with junk before the first
+    // row pointer
+    function sfc_arrays malformed_rows_high(int s);
+      sfc_arrays strip;
       strip = new;
       for (int i = 0; i < 3; i++) begin
         strip.index.push_back(16'hFFFF - i);
         strip.value.push_back(random_element());
       end
       strip.rowptr.push_back(3);
-      csr_add_row(strip, 0, {10, 70});
-      csr_add_row(strip, 0, {100, 90});
-      csr_add_row(strip, 0, {64, 64, 127});
-      csr_add_row(strip, 0, {128, 65});
-      csr_add_row(strip, 0, {127, 126});
+      csr_add_row(strip, s - 1, {10, 70});
+      csr_add_row(strip, s - 1, {100, 90});
+      csr_add_row(strip, s - 1, {64, 64, 127});
+      csr_add_row(strip, s - 1, {128, 65});
+      csr_add_row(strip, s - 1, {127, 126});
       for (int r = 5; r < 32; r++) begin
-        csr_add_row(strip, 0, {64 + r, 64 + 2 * r});
+        csr_add_row(strip, s - 1, {64 + r, 64 + 2 * r});
       end
-      arrays.push_back(strip);
+      return strip;
+    endfunction
+
+    // Blocks written for strip 0 and moved to strip number s
+    function sfc_arrays malformed_blocks_low(int s);
+      sfc_arrays strip;
+      int shift;
+      shift = STRIP_COLUMNS * s;
+      strip = new;
+      strip.rowptr.push_back(0);
+      bsr_add_row(strip, {0, 8, 4}, shift);
+      bsr_add_row(strip, {6}, shift);
+      bsr_add_row(strip, {64}, shift);
+      bsr_add_row(strip, {60, 60}, shift);
+      bsr_add_row(strip, {0, 20, 40, 52}, shift);
+      bsr_add_row(strip, {12, 13, 16}, shift);
+      bsr_add_row(strip, {4, 8}, shift);
+      bsr_add_row(strip, {12}, shift);
+      strip.rowptr[7] = strip.rowptr[6] - 1;
+      strip.rowptr[8] = strip.rowptr[6] - 1;
+      return strip;
+    endfunction
+
+    // Blocks written for strip 1
+    function sfc_arrays malformed_blocks_high(int s);
+      sfc_arrays strip;
+      int shift;
+      shift = STRIP_COLUMNS * (s - 1);
+      strip = new;
+      strip.rowptr.push_back(0);
+      bsr_add_row(strip, {60}, shift);
+      bsr_add_row(strip, {64, 124}, shift);
+      bsr_add_row(strip, {68, 72, 76}, shift);
+      csr_add_empty(strip);
+      bsr_add_row(strip, {64, 68, 128}, shift);
+      bsr_add_row(strip, {100}, shift);
+      bsr_add_row(strip, {80, 84}, shift);
+      bsr_add_row(strip, {120}, shift);
+      return strip;
+    endfunction
+
+    task test_malformed();
+      tb_job job;
+      sfc_arrays arrays [$];
+
+      start_up();
+
+      job    = new_job(OP_EXPAND_CSR, 0, 2, 2, 0);
+      arrays = {malformed_rows_low(0), malformed_rows_high(1)};
       place_arrays(job, arrays);
       submit(job);
 
-      // blocked-sparse, strip 0
       job    = new_job(OP_EXPAND_BSR, 1, 2, 2, 0);
-      arrays = {};
-      strip  = new;
-      strip.rowptr.push_back(0);
-      bsr_add_row(strip, {0, 8, 4});
-      bsr_add_row(strip, {6});
-      bsr_add_row(strip, {64});
-      bsr_add_row(strip, {60, 60});
-      bsr_add_row(strip, {0, 20, 40, 52});
-      bsr_add_row(strip, {12, 13, 16});
-      bsr_add_row(strip, {4, 8});
-      bsr_add_row(strip, {12});
-      strip.rowptr[7] = strip.rowptr[6] - 1;
-      strip.rowptr[8] = strip.rowptr[6] - 1;
-      arrays.push_back(strip);
-
-      // strip 1
-      strip = new;
-      strip.rowptr.push_back(0);
-      bsr_add_row(strip, {60});
-      bsr_add_row(strip, {64, 124});
-      bsr_add_row(strip, {68, 72, 76});
-      csr_add_empty(strip);
-      bsr_add_row(strip, {64, 68, 128});
-      bsr_add_row(strip, {100});
-      bsr_add_row(strip, {80, 84});
-      bsr_add_row(strip, {120});
-      arrays.push_back(strip);
+      arrays = {malformed_blocks_low(0), malformed_blocks_high(1)};
       place_arrays(job, arrays);
       submit(job);
 
@@ -1063,6 +1136,40 @@ package sfc_tb_runs_pkg;
         end
       end
       reg_expect(REG_IRQ_STATUS, 32'h3);
+
+      // Every slice takes each pattern behind a slow engine, so rows and
+      // blocks often wait for pair-row room after they are loaded. The
+      // engines first make no request, so that band 1 of the first strips
+      // waits until the banks are read.
+      for (int k = 0; k < 4; k++) begin
+        set_depth(k, 8);
+        tile_drain_percent[k]    = 20;
+        tile_credit_delay_max[k] = 10;
+        tile_manual[k]           = 1;
+        tile_manual_pending[k]   = 0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        job    = new_job(OP_EXPAND_CSR, k, 4, 2, 0);
+        arrays = {malformed_rows_low(0), malformed_rows_high(1), malformed_rows_high(2), malformed_rows_low(3)};
+        place_arrays(job, arrays);
+        submit(job);
+      end
+      wait_cycles(1500);
+      for (int k = 0; k < 4; k++) begin
+        tile_manual[k] = 0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        job    = new_job(OP_EXPAND_BSR, k, 4, 2, 0);
+        arrays = {malformed_blocks_low(0), malformed_blocks_high(1), malformed_blocks_high(2), malformed_blocks_low(3)};
+        place_arrays(job, arrays);
+        submit(job);
+      end
+      wait_done(60000);
+      for (int k = 0; k < 4; k++) begin
+        tile_drain_percent[k]    = 100;
+        tile_credit_delay_max[k] = 2;
+        set_depth(k, DEFAULT_DEPTH);
+      end
 
       // a clean job after them reports no error
       reg_write(REG_IRQ_STATUS, 32'h3);
@@ -1110,6 +1217,23 @@ package sfc_tb_runs_pkg;
       wait_done(40000);
       submit(bsr_job(0, 4, 1, 25));
       wait_done(20000);
+
+      // Dense blocked strips on every port behind slow engines, so that the
+      // advance often waits for pair-row room while index words arrive.
+      for (int k = 0; k < 4; k++) begin
+        set_depth(k, 6);
+        tile_drain_percent[k]    = 25;
+        tile_credit_delay_max[k] = 10;
+      end
+      for (int k = 0; k < 4; k++) begin
+        submit(bsr_job(k, 2, 3, 70));
+      end
+      wait_done(40000);
+      for (int k = 0; k < 4; k++) begin
+        tile_drain_percent[k]    = 100;
+        tile_credit_delay_max[k] = 2;
+        set_depth(k, DEFAULT_DEPTH);
+      end
       check_idle();
     endtask
 

@@ -138,10 +138,10 @@ module sfc_tile_engine (
       credit_due.delete();
       tile_occupancy[k] = 0;
       credit <= 1'b0;
-      if (reset_cycles > RESET_GRACE && valid !== 1'b0) begin
+      if (reset_cycles > reset_grace() && valid !== 1'b0) begin
         fail($sformatf("tile port %0d valid is %b in core reset", k, valid));
       end
-      if (reset_cycles > RESET_GRACE && req_ready !== 1'b0) begin
+      if (reset_cycles > reset_grace() && req_ready !== 1'b0) begin
         fail($sformatf("tile port %0d req_ready is %b in core reset", k, req_ready));
       end
       req_valid <= tile_request_in_reset[k];

@@ -41,17 +41,27 @@ module sfc_rowptr_stage
   // ----------------------------------------------------------------
   // Staging register
   // ----------------------------------------------------------------
-  logic [31:0] staging [32];
-  logic [2:0]  staging_write;
-  logic [4:0]  staging_read;
+  // Three beats keep the buffer ahead for a round trip of up to 166
+  // cycles. More would only take fill slots from the index and value beats
+  // early in a strip, so the depth is 48 and its pointers wrap by compare.
+  localparam int STAGING_DEPTH = 48;
+  localparam int STAGING_ROWS  = STAGING_DEPTH / 4;
+
+  logic [31:0] staging [STAGING_DEPTH];
+  logic [3:0]  staging_write;
+  logic [5:0]  staging_read;
   logic [5:0]  staging_count;
+  logic [5:0]  staging_kept;
+  logic [5:0]  staging_less;
   logic [5:0]  reserved;
+  logic [5:0]  reserved_kept;
+  logic [5:0]  reserved_less;
   logic        drain_pop;
   logic [31:0] drain_pointer;
 
   // Each outstanding beat holds 16 entries of the staging register, and
   // the request strobe comes a cycle after the grant that saw the space.
-  assign space = (reserved + (request ? 6'd16 : 6'd0)) <= 6'd16;
+  assign space = ({1'b0, reserved} + (request ? 7'd16 : 7'd0)) <= 7'(STAGING_DEPTH - 16);
 
   always_ff @(posedge clk) begin
     if (fill_valid) begin
@@ -61,6 +71,13 @@ module sfc_rowptr_stage
     end
   end
 
+  // The drain pop comes late, so it only selects between counts that
+  // are prepared ahead.
+  assign staging_kept = staging_count + (fill_valid ? 6'd4 : 6'd0);
+  assign staging_less = staging_count + (fill_valid ? 6'd3 : 6'h3F);
+  assign reserved_kept = reserved + (request ? 6'd16 : 6'd0);
+  assign reserved_less = reserved + (request ? 6'd15 : 6'h3F);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       staging_write <= '0;
@@ -69,13 +86,13 @@ module sfc_rowptr_stage
       reserved <= '0;
     end else begin
       if (fill_valid) begin
-        staging_write <= staging_write + 3'd1;
+        staging_write <= (staging_write == 4'(STAGING_ROWS - 1)) ? 4'd0 : staging_write + 4'd1;
       end
       if (drain_pop) begin
-        staging_read <= staging_read + 5'd1;
+        staging_read <= (staging_read == 6'(STAGING_DEPTH - 1)) ? 6'd0 : staging_read + 6'd1;
       end
-      staging_count <= staging_count + (fill_valid ? 6'd4 : 6'd0) - {5'd0, drain_pop};
-      reserved <= reserved + (request ? 6'd16 : 6'd0) - {5'd0, drain_pop};
+      staging_count <= drain_pop ? staging_less : staging_kept;
+      reserved <= drain_pop ? reserved_less : reserved_kept;
     end
   end
 
@@ -184,7 +201,11 @@ module sfc_rowptr_stage
       if (walk_read) begin
         buffer_read_addr <= buffer_read_addr + 8'd1;
       end
-      buffer_count <= buffer_count + {8'd0, buffer_write} - {8'd0, walk_read};
+      if (buffer_write) begin
+        buffer_count <= buffer_count + 9'd1;
+      end else if (walk_read) begin
+        buffer_count <= buffer_count - 9'd1;
+      end
     end
   end
 
@@ -363,5 +384,15 @@ module sfc_rowptr_stage
   assign row_strip_end = row_head[6];
   assign row_tail = row_head[5:1];
   assign row_tail_value = row_head[0];
+
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (rst)
+    request |-> reserved <= 6'(STAGING_DEPTH - 16));
+  assert property (@(posedge clk) disable iff (rst)
+    fill_valid |-> staging_count <= 6'(STAGING_DEPTH - 4));
+  assert property (@(posedge clk) disable iff (rst)
+    buffer_write |-> !walk_read);
 
 endmodule
