@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# layout.mk  Layout stages through global placement, both levels
+# layout.mk  Layout stages of the slice and the top
 # ------------------------------------------------------------------
 # PNR, the router command that runs a script and exits, comes from the
 # tool include.
@@ -11,13 +11,14 @@ LAYOUT_COMMON := flow/common.tcl
 SLICE_SDC     := constraints/sfc_slice.func.sdc
 TOP_SDC       := constraints/lovcen_sfc.func.sdc
 
-# The slice views come from this database, the routed one once it exists
-SLICE_ABSTRACT_SOURCE ?= $(SLICE_DIR)/5_gpl.odb
+# The slice views come from the routed database
+SLICE_ABSTRACT_SOURCE ?= $(SLICE_DIR)/8_route.odb
 
-.PHONY: slice-layout slice-abstract top-layout layout-pictures
+.PHONY: slice-layout slice-route slice-abstract top-layout layout-pictures
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top test-check-floorplan
 
 slice-layout: $(SLICE_DIR)/5_gpl.odb
+slice-route: $(SLICE_DIR)/final.gds
 slice-abstract: $(SLICE_DIR)/sfc_slice.lef $(foreach corner,slow typical fast,$(SLICE_DIR)/sfc_slice_$(corner).lib)
 top-layout: $(TOP_DIR)/5_gpl.odb
 
@@ -64,20 +65,33 @@ $(eval $(call layout_stage,$(SLICE_DIR),flow/slice,3_pdn,$(SLICE_SETTINGS) $(SLI
 $(eval $(call layout_stage,$(SLICE_DIR),flow/slice,4_scan,$(SLICE_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,$(SLICE_DIR),flow/slice,5_gpl,$(SLICE_SETTINGS) $(SLICE_DIR)/4_scan.odb $(SLICE_SDC),$(SLICE_DIR)/5_gpl.def $(SLICE_DIR)/5_gpl.v))
 
-# Abstract LEF
-$(SLICE_DIR)/sums/6_abstract.sum: flow/slice/6_abstract.tcl $(LAYOUT_COMMON) $(SLICE_ABSTRACT_SOURCE) FORCE
+$(eval $(call layout_stage,$(SLICE_DIR),flow/slice,6_cts,$(SLICE_SETTINGS) $(SLICE_DIR)/5_gpl.odb $(SLICE_SDC)))
+$(eval $(call layout_stage,$(SLICE_DIR),flow/slice,7_grt,$(SLICE_SETTINGS) $(SLICE_DIR)/6_cts.odb $(SLICE_SDC),$(SLICE_DIR)/7_grt.def))
+$(eval $(call layout_stage,$(SLICE_DIR),flow/slice,8_route,$(SLICE_SETTINGS) $(SLICE_DIR)/7_grt.odb $(SLICE_SDC),$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v))
+
+# GDS merge from the routed DEF, in KLayout with the platform's layer map
+$(SLICE_DIR)/sums/9_gds.sum: flow/slice/9_gds.py $(SLICE_DIR)/final.def FORCE
 	$(sum_inputs)
 
-$(SLICE_DIR)/sfc_slice.lef: $(SLICE_DIR)/sums/6_abstract.sum
-	$(call run_layout,flow/slice/6_abstract.tcl,$(SLICE_DIR)/logs/6_abstract.log)
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/sums/9_gds.sum
+	@mkdir -p $(SLICE_DIR)/logs
+	@echo "layout: flow/slice/9_gds.py"
+	@klayout -zz -r flow/slice/9_gds.py > $(SLICE_DIR)/logs/9_gds.log 2>&1 || { tail -30 $(SLICE_DIR)/logs/9_gds.log; exit 1; }
+
+# Abstract LEF
+$(SLICE_DIR)/sums/10_abstract.sum: flow/slice/10_abstract.tcl $(LAYOUT_COMMON) $(SLICE_ABSTRACT_SOURCE) FORCE
+	$(sum_inputs)
+
+$(SLICE_DIR)/sfc_slice.lef: $(SLICE_DIR)/sums/10_abstract.sum
+	$(call run_layout,flow/slice/10_abstract.tcl,$(SLICE_DIR)/logs/10_abstract.log)
 
 # Timing views, each corner in a session of its own, because a session
 # with both corners gives the fast view the slow clock to output.
-$(SLICE_DIR)/sums/7_timing_view.sum: flow/slice/7_timing_view.tcl $(LAYOUT_COMMON) $(SLICE_ABSTRACT_SOURCE) $(SLICE_SDC) FORCE
+$(SLICE_DIR)/sums/11_timing_view.sum: flow/slice/11_timing_view.tcl $(LAYOUT_COMMON) $(SLICE_ABSTRACT_SOURCE) $(SLICE_SDC) FORCE
 	$(sum_inputs)
 
-$(SLICE_DIR)/sfc_slice_%.lib: $(SLICE_DIR)/sums/7_timing_view.sum
-	$(call run_layout,flow/slice/7_timing_view.tcl,$(SLICE_DIR)/logs/7_timing_view_$*.log)
+$(SLICE_DIR)/sfc_slice_%.lib: $(SLICE_DIR)/sums/11_timing_view.sum
+	$(call run_layout,flow/slice/11_timing_view.tcl,$(SLICE_DIR)/logs/11_timing_view_$*.log)
 
 $(SLICE_DIR)/sfc_slice_%.lib: export CORNER = $*
 $(SLICE_DIR)/sfc_slice.lef $(SLICE_DIR)/sfc_slice_%.lib: export ABSTRACT_SOURCE = $(SLICE_ABSTRACT_SOURCE)
@@ -123,6 +137,6 @@ test-check-floorplan: $(SLICE_DIR)/5_gpl.odb
 	@grep -E '^fail' build/layout_check/bad_settings.log
 
 # Pictures are drawn from the DEF, which the viewer reads.
-layout-pictures: $(SLICE_DIR)/5_gpl.def $(TOP_DIR)/5_gpl.def
-	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/slice/8_picture.tcl > $(SLICE_DIR)/logs/8_picture.log 2>&1
+layout-pictures: $(SLICE_DIR)/7_grt.def $(SLICE_DIR)/final.def $(TOP_DIR)/5_gpl.def
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/slice/12_picture.tcl > $(SLICE_DIR)/logs/12_picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/top/8_picture.tcl > $(TOP_DIR)/logs/8_picture.log 2>&1

@@ -26,6 +26,7 @@ set macro_grid_y            2.160   ;# M4 track and row grid together
 
 set pin_layer            M5
 set pin_edge_margin         8.000   ;# keeps pins off the dense columns
+set strap_pin_clearance     0.100   ;# M5 strap pair to the nearest pin
 
 # ------------------------------------------------------------------
 # Power grid
@@ -40,7 +41,7 @@ set m6_strap_width          0.288
 set m6_strap_spacing        0.096
 set m6_strap_pitch          5.120
 set m6_strap_offset         1.280
-set memory_strap_pitch      2.400
+set memory_strap_pitch      1.200
 set memory_strap_offset     0.600
 set memory_grid_halo        0.500   ;# inside the keep-out, so edge rails keep their vias
 set tap_distance           25.000
@@ -55,3 +56,34 @@ set clock_layers         M4-M6
 set scan_chain_count            3
 set scan_band_height       10.800
 set sync_first_stage     *_sync.stage1*
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set cts_max_skew               30   ;# ps, port registers within 30 ps of the mean
+set cts_max_slew               60   ;# ps at the sinks, under the 80 ps clock limit
+set cts_wire_layer             M5
+set dont_use_cells           {SDF* ICG* DFF* *x1p*_ASAP7*}
+set port_buffer              BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+set repair_slew_margin         10   ;# percent
+set repair_cap_margin          10   ;# percent
+set setup_margin               10   ;# ps
+set hold_margin                15   ;# ps at FF, for flat timing at the top
+set hold_buffer_percent        10
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set route_bottom_layer         M2
+set route_top_layer            M6
+set route_layer_adjustment   0.25
+set filler_cells             {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                              DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                              FILLERxp5_ASAP7_75t_*}

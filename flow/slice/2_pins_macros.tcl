@@ -120,7 +120,17 @@ foreach bterm [$block getBTerms] {
 }
 set pin_end [expr {$slice_width - $pin_edge_margin}]
 set_io_pin_constraint -pin_names $pin_names -region top:$pin_edge_margin-$pin_end
+
+# The M5 straps of the grid run up to the top edge, so the stretch under
+# each pair and its via stack to the top rail is closed to pins.
+set strap_pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+set excluded {}
+for {set x $m5_strap_offset} {$x < $slice_width} {set x [expr {$x + $m5_strap_pitch}]} {
+  set begin [expr {max(0.0, $x - $strap_pin_clearance)}]
+  set end [expr {min($slice_width, $x + $strap_pair_width + $strap_pin_clearance)}]
+  lappend excluded -exclude [format "top:%.3f-%.3f" $begin $end]
+}
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 \
-  -min_distance_in_tracks
+  -min_distance_in_tracks {*}$excluded
 
 stage_done build/sfc_slice/2_pins_macros.odb

@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------
-# 6_abstract.tcl  Slice abstract LEF for the top
+# 10_abstract.tcl  Slice abstract LEF for the top
 # ------------------------------------------------------------------
 source flow/common.tcl
 
-set source_odb build/sfc_slice/5_gpl.odb
+set source_odb build/sfc_slice/8_route.odb
 if {[info exists ::env(ABSTRACT_SOURCE)]} {
   set source_odb $::env(ABSTRACT_SOURCE)
 }

@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------
+# 7_grt.tcl  Slice global route, repair and antennas
+# ------------------------------------------------------------------
+source flow/common.tcl
+source flow/settings/slice.tcl
+
+read_db build/sfc_slice/6_cts.odb
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+read_corner_liberty slow
+read_corner_liberty fast
+foreach corner {slow fast} {
+  set files {}
+  foreach lib [get_libs *] {
+    set file [get_property $lib filename]
+    if {[string match *_$corner_tag($corner)_nldm_* [file tail $file]]} {
+      lappend files $file
+    }
+  }
+  foreach name $macro_names {
+    lappend files $lib_dir/$name.lib
+  }
+  define_scene $corner -liberty $files
+}
+
+set ::clock_tree_built 1
+read_constraints constraints/sfc_slice.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_kit_rc
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -congestion_report_file build/sfc_slice/reports/7_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# ------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file build/sfc_slice/reports/7_congestion_repair.rpt
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules, so this is expected to
+# find nothing. It stays in place for a kit or a LEF that has them.
+check_antennas -report_file build/sfc_slice/reports/7_antenna.rpt
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+}
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+
+stage_done build/sfc_slice/7_grt.odb
+write_def build/sfc_slice/7_grt.def

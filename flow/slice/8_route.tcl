@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------
+# 8_route.tcl  Slice detailed route, fill and final views
+# ------------------------------------------------------------------
+source flow/common.tcl
+source flow/settings/slice.tcl
+
+read_db build/sfc_slice/7_grt.odb
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+read_corner_liberty slow
+read_corner_liberty fast
+foreach corner {slow fast} {
+  set files {}
+  foreach lib [get_libs *] {
+    set file [get_property $lib filename]
+    if {[string match *_$corner_tag($corner)_nldm_* [file tail $file]]} {
+      lappend files $file
+    }
+  }
+  foreach name $macro_names {
+    lappend files $lib_dir/$name.lib
+  }
+  define_scene $corner -liberty $files
+}
+
+set ::clock_tree_built 1
+read_constraints constraints/sfc_slice.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_kit_rc
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+# Fill goes in ahead of the router, so that the decap cells' metal is
+# routed around rather than added under finished wires.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc build/sfc_slice/reports/8_route_drc.rpt -verbose 1
+
+# ------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------
+
+# The DEF is written ahead of extraction, which drops the router's
+# patches from the database.
+stage_done build/sfc_slice/8_route.odb
+write_def build/sfc_slice/final.def
+write_verilog build/sfc_slice/final.v
+
+# ------------------------------------------------------------------
+# Reports on extracted wires
+# ------------------------------------------------------------------
+
+check_antennas -report_file build/sfc_slice/reports/8_antenna.rpt
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+report_design_area
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+}
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
