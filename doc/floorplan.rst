@@ -146,10 +146,19 @@ noc0\_, cwr\_, clk, rst_n, noc1\_     Notch's upper edge below the hub, on
                                       alternate M5 and M7 tracks, 0.1 um
                                       clear of the notch blockage
 tile0\_ to tile2\_                    Top edge above slices k and k + 3
-tile3\_                               Top edge above slices 6 and 7
+tile3\_                               Top edge above the channel between
+                                      slices 6 and 7, one slice wide
 h\*, irq                              Left edge beside the top channel
-scan\_\*, test_mode                   Top edge above the hub
+scan_in, scan_out of chains 0 to 23   Top edge above the link box of the
+                                      chain's slice
+scan_in, scan_out of chains 24 to 30  Top edge above the chain's first
+                                      and last flop
+scan_en, test_mode                    Top edge above the hub
 ===================================== ====================================
+
+The ports of the top's own chains are placed above the hub with the
+others and moved once the chains are stitched, because only the stitch
+fixes where a chain ends.
 
 4 Placement
 ===========
@@ -164,8 +173,21 @@ The hub units (NoC interfaces, compressed-write concentrator,
 dispatcher, both FIFOs, reset synchronizer and pipeline, status
 synchronizers) are held to the hub site by a region. A gate joins the
 region when all the registers and ports that it feeds, or all those
-that feed it, belong to the hub. The concentrators and the AHB-Lite
+that feed it, belong to the hub. Each concentrator is held in the same
+way to a region of 74 rows along the top edge, one slice wide, under its
+tile port: concentrators 0 to 2 above their columns and concentrator 3
+centred on the channel between slices 6 and 7. Each slice link is held
+to a box of 20 rows at the foot of the top channel over its slice's
+pins, a lower slice's box above its upper neighbour's. The AHB-Lite
 registers are placed freely.
+
+The placer keeps every other cell out of a region, so the rows between
+the link boxes and the concentrator regions stay free for the buffers
+of long wires. Every signal pin of a lower slice, except clk and
+scan_en, has a buffer of its own in the band channel, held to a box
+over the slice's pins and kept through placement. The wire between
+that buffer and the top channel crosses the upper slice and is given
+M6 and M7, the layers that it will be routed on.
 
 The placement density is 0.70 in the slice, where 0.60 spread the
 segment-advance loop over the slice and missed setup by 30 to 80 ps at
@@ -216,15 +238,22 @@ neighbouring strips of equal flop count and runs down the first and up
 the second, so that both its ends are at the top edge. The chains are
 listed below.
 
-============ ======================================= ===============
-Chains       Content                                 Ports
-============ ======================================= ===============
-Slice 0, 1   The slice's flops                       scan_in[1:0],
-                                                     scan_out[1:0]
-Top 0 to 15  Chain 2i + j through u_slice<i> chain j scan_in[15:0]
-Top 16 to 18 The top's clk flops                     scan_in[18:16]
-Top 19       The top's hclk flops                    scan_in[19]
-============ ======================================= ===============
+============ ============================================ ===============
+Chains       Content                                      Ports
+============ ============================================ ===============
+Slice 0 to 2 The slice's flops                            scan_in[2:0],
+                                                          scan_out[2:0]
+Top 0 to 23  Chain 3i + j: link stage, u_slice<i> chain   scan_in[23:0],
+             j, link stage                                scan_out[23:0]
+Top 24 to 29 The top's clk flops                          scan_in[29:24]
+Top 30       The top's hclk flops                         scan_in[30]
+============ ============================================ ===============
+
+The link stages (``u_link<i>.scan_in_stage`` and
+``u_link<i>.scan_out_stage``, 48 flops) stay plain flops and belong to
+no chain of the top. Without them, a port on the top edge reached a
+lower slice's pin across its upper neighbour, and the 400 and 450 ps
+port budgets were missed by up to 360 ps.
 
 A chain must hold at most 4,000 flops and must not end on a
 synchronizer's first stage. The reset synchronizer's two flops keep

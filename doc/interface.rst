@@ -44,10 +44,15 @@ in the table, and none holds more than 4,000 flops.
 ========== ==================================== =======
 Chains     Content                              Clock
 ========== ==================================== =======
-0 to 23    Chains 3i to 3i+2 through slice i    clk
+0 to 23    Slice i chain j, with j = c - 3i     clk
 24 to 29   The top's own ``clk`` flops          clk
 30         The top's ``hclk`` flops             hclk
 ========== ==================================== =======
+
+A chain c through a slice passes one plain register of the top before
+the slice chain and one after it, so it is two flops longer than the
+slice chain, and its first bit leaves ``scan_out[c]`` two shift cycles
+later than the slice chain alone would give. Neither register inverts.
 
 2.2 AHB-Lite slave
 ------------------

@@ -153,6 +153,15 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} $master]
 }
 
+# The plain flops that carry a slice's chains through its link, named
+# by the top's settings
+proc is_link_stage {inst} {
+  global link_scan_stages
+  return [expr {[info exists link_scan_stages] &&
+                [string match $link_scan_stages [$inst getName]] &&
+                [string match DFFHQN* [[$inst getMaster] getName]]}]
+}
+
 # Follows one chain from its scan input port. Returns the flops in order
 # and the port or slice pin where it ends.
 proc trace_chain {start_net} {
@@ -169,6 +178,8 @@ proc trace_chain {start_net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend next flop $inst
+      } elseif {$pin eq "D" && [is_link_stage $inst]} {
         lappend next flop $inst
       } elseif {[is_repeater $inst]} {
         foreach output [$inst getITerms] {
@@ -393,7 +404,7 @@ proc clock_source {inst} {
 
 proc check_top {} {
   global max_channel aspect_ratio channel_x channel_y top_top_layer signal_layers
-  global slice_keepout top_chain_count slice_chain_count sync_first_stage
+  global slice_keepout top_chain_count slice_chain_count sync_first_stage link_scan_count
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [box_of [$block getDieArea]]
@@ -545,19 +556,38 @@ proc check_top {} {
   # layers
   check_layers $top_top_layer
 
-  # scan through the slices
+  # scan through the slices, one link stage each way
   set slice_chains [expr {8 * $slice_chain_count}]
+  set stages 0
   for {set chain 0} {$chain < $slice_chains} {incr chain} {
     set slice [expr {$chain / $slice_chain_count}]
     set local [expr {$chain % $slice_chain_count}]
     lassign [trace_chain [[$block findBTerm scan_in\[$chain\]] getNet]] flops end
-    judge [expr {[llength $flops] == 0 && $end eq "slice u_slice$slice/scan_in\[$local\]"}] \
-      "scan chain $chain enters u_slice$slice/scan_in\[$local\] with no top flop ($end)"
+    # The database escapes bus brackets in flop names
+    set names [lmap flop $flops {string map {\\ {}} [$flop getName]}]
+    judge [expr {[llength $flops] == 1 &&
+                 [string first "u_link$slice.scan_in_stage\[$local\]" [lindex $names 0]] == 0 &&
+                 $end eq "slice u_slice$slice/scan_in\[$local\]"}] \
+      "scan chain $chain enters u_slice$slice/scan_in\[$local\] through its link stage alone ($names, $end)"
+    incr stages [llength $flops]
     set out_net [[[$block findInst u_slice$slice] findITerm scan_out\[$local\]] getNet]
     lassign [trace_chain $out_net] flops end
-    judge [expr {[llength $flops] == 0 && $end eq "port scan_out\[$chain\]"}] \
-      "scan chain $chain leaves u_slice$slice/scan_out\[$local\] for its port ($end)"
+    # The database escapes bus brackets in flop names
+    set names [lmap flop $flops {string map {\\ {}} [$flop getName]}]
+    judge [expr {[llength $flops] == 1 &&
+                 [string first "u_link$slice.scan_out_stage\[$local\]" [lindex $names 0]] == 0 &&
+                 $end eq "port scan_out\[$chain\]"}] \
+      "scan chain $chain leaves u_slice$slice/scan_out\[$local\] through its link stage alone ($names, $end)"
+    incr stages [llength $flops]
   }
+  set plain 0
+  foreach inst [$block getInsts] {
+    if {[is_link_stage $inst]} {
+      incr plain
+    }
+  }
+  judge [expr {$plain == $link_scan_count && $stages == $link_scan_count}] \
+    "$link_scan_count link stages, every one on a chain through a slice ($plain found, $stages on chains)"
 
   # scan of the top's own flops
   set chained 0

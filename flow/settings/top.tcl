@@ -69,13 +69,28 @@ set tap_distance           25.000
 set place_density            0.60
 set signal_layers        M2-M7
 set clock_layers         M4-M7
-set scan_band_height       10.800
-set sync_first_stage     *_sync.stage1*
 
 # ------------------------------------------------------------------
-# Slice link regions
+# Slice link, concentrator and band regions
 # ------------------------------------------------------------------
 # x offsets from the site's left edge, and height in rows
 set link_box_left               32.0
 set link_box_right              82.0
 set link_box_rows               20
+
+# Concentrator regions along the top edge, height in rows
+set concentrator_box_rows       74
+
+# Buffers in the band channel over the pins of the lower slices
+set crossing_buffer       BUFx6f_ASAP7_75t_R
+set crossing_layers       M6-M7     ;# M7 over the upper slice, M6 along the channels
+set band_box_margin             4.0
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+set scan_chains_per_slice     3
+set scan_band_height       10.800
+set sync_first_stage     *_sync.stage1*
+set link_scan_stages     u_link*.scan_*_stage*
+set link_scan_count        48   ;# in and out of each of the 24 chains through the slices

@@ -66,6 +66,30 @@ foreach name $slices {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# The band channel boxes over the pins of the lower slices, which hold
+# their crossing buffers (below)
+set band_y1 [expr {$lower_y + $slice_height + $slice_keepout}]
+set band_y2 [expr {$upper_y - $slice_keepout}]
+set band_slices {}
+foreach name $slices {
+  regexp {(\d+)$} $name -> index
+  if {[lindex $site_bands $index] ne "lower"} {
+    continue
+  }
+  set pin_x1 $die_width
+  set pin_x2 0
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+      set pin_x1 [expr {min($pin_x1, $x)}]
+      set pin_x2 [expr {max($pin_x2, $x)}]
+    }
+  }
+  set band_box($index) [list [expr {$pin_x1 - $band_box_margin}] $band_y1 \
+    [expr {$pin_x2 + $band_box_margin}] $band_y2]
+  lappend band_slices $name
+}
+
 # ------------------------------------------------------------------
 # Keep-outs, channels and taps
 # ------------------------------------------------------------------
@@ -85,7 +109,16 @@ proc soft_blockage {x1 y1 x2 y2} {
 set lower_top [expr {$lower_y + $slice_height}]
 set upper_top [expr {$upper_y + $slice_height}]
 soft_blockage 0 0 $notch_x $lower_y
-soft_blockage 0 $lower_top $notch_x $upper_y
+set band_x 0
+foreach name $band_slices {
+  regexp {(\d+)$} $name -> index
+  lassign $band_box($index) x1 y1 x2 y2
+  soft_blockage $band_x $lower_top $x1 $upper_y
+  soft_blockage $x1 $lower_top $x2 $y1
+  soft_blockage $x1 $y2 $x2 $upper_y
+  set band_x $x2
+}
+soft_blockage $band_x $lower_top $notch_x $upper_y
 for {set column 0} {$column < 6} {incr column} {
   set gap_left [expr {$column * $column_pitch + $slice_width}]
   if {$column < 2} {
@@ -99,16 +132,21 @@ for {set column 0} {$column < 6} {incr column} {
 }
 
 # ------------------------------------------------------------------
-# Hub region
+# Hub and concentrator regions
 # ------------------------------------------------------------------
 
 # Without a region the placer stretched the NoC interfaces and the
 # dispatcher from the hub toward the slices they feed, and their own
 # control paths missed the clock by a nanosecond. The hub units are
-# held to the hub site. The placer closes a region to every cell outside
-# it, so the gates of the flat netlist, which carry no unit name, must
-# be sorted too: a gate joins the hub when all the registers and ports
-# that it feeds are the hub's, or when all those that feed it are.
+# held to the hub site. Left free, each concentrator spread from its
+# pair toward the hub, so that its row counters missed by up to 150 ps
+# and its beat register drove the tile port across 300 um. Each
+# concentrator is held to the top channel above its pair.
+#
+# The placer closes a region to every cell outside it, so the gates of
+# the flat netlist, which carry no unit name, must be sorted too: a gate
+# joins a group when all the registers and ports that it feeds belong
+# to that group, or when all those that feed it do.
 proc ports_like {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -125,25 +163,50 @@ proc ports_like {patterns} {
   return [lsort -dictionary $names]
 }
 
-set hub_mask  1
-set free_mask 2
+# One mask bit a group, the last for everything else
+set groups {hub concentrator0 concentrator1 concentrator2 concentrator3}
+set group_units(hub) $hub_units
+set group_ports(hub) [concat \
+  [ports_like noc0_*] [ports_like cwr_*] [ports_like {clk rst_n}] [ports_like noc1_*]]
+for {set port 0} {$port < 4} {incr port} {
+  set group_units(concentrator$port) u_concentrator$port
+  set group_ports(concentrator$port) [ports_like tile${port}_*]
+}
+set bit 1
+foreach group $groups {
+  set group_mask($group) $bit
+  set bit [expr {$bit << 1}]
+}
+set free_mask $bit
+set notch_ports $group_ports(hub)
 
-proc endpoint_mask {iterm} {
-  global hub_mask free_mask hub_units
-  set inst [$iterm getInst]
-  set name [$inst getName]
-  foreach prefix $hub_units {
-    if {[string match $prefix.* $name]} {
-      return $hub_mask
+proc unit_group {name} {
+  global groups group_units
+  foreach group $groups {
+    foreach prefix $group_units($group) {
+      if {[string match $prefix.* $name]} {
+        return $group
+      }
     }
   }
-  return $free_mask
+  return ""
+}
+
+proc endpoint_mask {iterm} {
+  global group_mask free_mask
+  set group [unit_group [[$iterm getInst] getName]]
+  if {$group eq ""} {
+    return $free_mask
+  }
+  return $group_mask($group)
 }
 
 proc port_mask {bterm} {
-  global hub_mask free_mask notch_ports
-  if {[lsearch -exact $notch_ports [$bterm getName]] >= 0} {
-    return $hub_mask
+  global groups group_ports group_mask free_mask
+  foreach group $groups {
+    if {[lsearch -exact $group_ports($group) [$bterm getName]] >= 0} {
+      return $group_mask($group)
+    }
   }
   return $free_mask
 }
@@ -153,9 +216,6 @@ proc is_gate {inst} {
   return [expr {![$master isBlock] && ![string match TAP* [$master getName]] &&
                 ![string match {*[.]*} [$inst getName]]}]
 }
-
-set notch_ports [concat \
-  [ports_like noc0_*] [ports_like cwr_*] [ports_like {clk rst_n}] [ports_like noc1_*]]
 
 # Fixed masks of each gate's neighbours, and the gates among them
 set gates {}
@@ -227,35 +287,60 @@ for {set pass 0} {$pass < $region_passes} {incr pass} {
   }
 }
 
-set hub [odb::dbRegion_create $block hub]
-$hub setRegionType INCLUSIVE
-set hub_y1 [expr {$notch_y + $notch_row_margin}]
-set hub_y2 [expr {$die_height - $top_channel}]
-odb::dbBox_create $hub [expr {round($hub_x * $dbu)}] [expr {round($hub_y1 * $dbu)}] \
-  [expr {round(($hub_x + $slice_width) * $dbu)}] [expr {round($hub_y2 * $dbu)}]
-set members 0
+# Region boxes. Each concentrator stands along the top edge, under its
+# tile port, concentrator 3 over both columns of slices 6 and 7. The
+# placer keeps every other cell out of a region, so the band between
+# the link boxes and the concentrators is left to the buffers of the
+# wires that cross the upper slices.
+set row_height 0.270
+set box(hub) [list $hub_x [expr {$notch_y + $notch_row_margin}] \
+  [expr {$hub_x + $slice_width}] [expr {$die_height - $top_channel}]]
+set concentrator_y2 [expr {$die_height - $corner_keepout}]
+set concentrator_y1 [expr {$concentrator_y2 - $concentrator_box_rows * $row_height}]
+for {set port 0} {$port < 3} {incr port} {
+  set x1 [expr {$port * $column_pitch}]
+  set box(concentrator$port) [list $x1 $concentrator_y1 [expr {$x1 + $slice_width}] $concentrator_y2]
+}
+# Concentrator 3 is centred over the channel between slices 6 and 7,
+# one slice wide, because spread over both columns its row counters
+# missed by 110 ps.
+set pair_middle [expr {(9 * $column_pitch + $slice_width) / 2}]
+set box(concentrator3) [list [expr {$pair_middle - $slice_width / 2}] $concentrator_y1 \
+  [expr {$pair_middle + $slice_width / 2}] $concentrator_y2]
+
+foreach group $groups {
+  set group_region($group) [odb::dbRegion_create $block $group]
+  $group_region($group) setRegionType INCLUSIVE
+  lassign $box($group) x1 y1 x2 y2
+  odb::dbBox_create $group_region($group) [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set members($group) 0
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
+  set joined ""
   if {[is_gate $inst]} {
     set id [$inst getId]
-    set joins [expr {$end($id) == $hub_mask || $start($id) == $hub_mask}]
-  } else {
-    set joins 0
-    foreach prefix $hub_units {
-      if {[string match $prefix.* [$inst getName]]} {
-        set joins 1
+    foreach group $groups {
+      if {$end($id) == $group_mask($group) || $start($id) == $group_mask($group)} {
+        set joined $group
         break
       }
     }
+  } else {
+    set joined [unit_group [$inst getName]]
   }
-  if {$joins} {
-    $hub addInst $inst
-    incr members
+  if {$joined ne ""} {
+    $group_region($joined) addInst $inst
+    incr members($joined)
   }
 }
-puts "hub region: $members cells after $pass passes"
+foreach group $groups {
+  puts "$group region: $members($group) cells"
+}
+puts "regions settled after $pass passes"
 
 # ------------------------------------------------------------------
 # Slice link regions
@@ -265,7 +350,6 @@ puts "hub region: $members cells after $pass passes"
 # its slice's fill and command pins, so that the hub-to-link hop takes a
 # whole cycle and the link-to-pin hop stays short. A lower slice's link
 # stands above its upper neighbour's.
-set row_height 0.270
 foreach name $slices {
   regexp {(\d+)$} $name -> index
   set column [lindex $site_columns $index]
@@ -277,6 +361,7 @@ foreach name $slices {
   }
   set y2 [expr {$y1 + $link_box_rows * $row_height}]
   set region [odb::dbRegion_create $block link$index]
+  set link_region($index) $region
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
@@ -288,6 +373,64 @@ foreach name $slices {
     }
   }
   puts "link region $index: $count cells"
+}
+
+# ------------------------------------------------------------------
+# Crossing buffers of the lower slices
+# ------------------------------------------------------------------
+
+# Every signal of a lower slice crosses its upper neighbour, where no
+# cell can stand. Left to the placer, the buffers of these wires were
+# drawn to either end or into the channels between the columns, so that
+# a slice's weak pin drivers met up to 60 fF and missed by up to 260 ps.
+# Each such pin gets a buffer of its own in the band channel, held to a
+# box over the slice's pins, so that the pin sees a short stub and the
+# buffer drives the crossing. A wire into the slice gets a second
+# buffer in the link box, because a link flop is too weak to drive the
+# crossing. The buffers are marked dont_touch, and so are the crossing
+# wires once the scan flops are in (global placement), because
+# timing-driven placement otherwise removed them and put weak buffers
+# of its own at either end. The crossing wires are given the layers that
+# reach over a slice, so that they are priced as they will be routed.
+set band_y [expr {($band_y1 + $band_y2) / 2}]
+foreach name $band_slices {
+  regexp {(\d+)$} $name -> index
+  set inst [$block findInst $name]
+  set buffered {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin in {clk scan_en}} {
+      continue
+    }
+    set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+    set crossing [$net getName]
+    if {[$iterm isInputSignal]} {
+      set driver [[$net getFirstOutput] getInst]
+      set buffer [insert_buffer -buffer_cell $crossing_buffer -load_pins [list $name/$pin] \
+        -location [list $x $band_y] -buffer_name band${index}_buf -net_name band${index}_net]
+      set source [insert_buffer -buffer_cell $crossing_buffer -net $crossing \
+        -location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}] \
+        -buffer_name link${index}_buf -net_name link${index}_net]
+      set_dont_touch [$source getName]
+      $link_region($index) addInst [$block findInst [$source getName]]
+    } else {
+      set buffer [insert_buffer -buffer_cell $crossing_buffer -net $crossing \
+        -location [list $x $band_y] -buffer_name band${index}_buf -net_name band${index}_net]
+    }
+    set_dont_touch [$buffer getName]
+    set_net_routing -layers $crossing_layers [get_nets $crossing]
+    lappend buffered $buffer
+  }
+  set region [odb::dbRegion_create $block band$index]
+  $region setRegionType INCLUSIVE
+  lassign $band_box($index) x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  foreach buffer $buffered {
+    $region addInst [$block findInst [$buffer getName]]
+  }
+  puts "band region $index: [llength $buffered] buffers"
 }
 
 # ------------------------------------------------------------------
@@ -333,9 +476,9 @@ foreach port $notch_ports {
 # Edge pins
 # ------------------------------------------------------------------
 
-# Tile port k leaves above slices k and k + 3, port 3 above slices 6
-# and 7. AHB-Lite takes the left edge beside the top channel and the
-# test ports the top edge above the hub.
+# Tile port k leaves above slices k and k + 3, port 3 above its
+# concentrator between slices 6 and 7. AHB-Lite takes the left edge
+# beside the top channel.
 proc top_edge_region {x1 x2} {
   global corner_keepout
   return top:[expr {$x1 + $corner_keepout}]-[expr {$x2 - $corner_keepout}]
@@ -346,17 +489,39 @@ for {set port 0} {$port < 3} {incr port} {
     -region [top_edge_region $x1 [expr {$x1 + $slice_width}]]
 }
 set_io_pin_constraint -pin_names [ports_like tile3_*] \
-  -region [top_edge_region [expr {4 * $column_pitch}] $die_width]
+  -region [top_edge_region [lindex $box(concentrator3) 0] [lindex $box(concentrator3) 2]]
 
 set ahb_ports [ports_like {h* irq}]
 set_io_pin_constraint -pin_names $ahb_ports \
   -region left:[expr {$die_height - $top_channel}]-[expr {$die_height - $corner_keepout}]
 
-set test_ports [ports_like {scan_* test_mode}]
+# The chains through a slice leave and enter above its link box, next
+# to their link stages. The top's own chains start above the hub, and
+# the scan stitch moves their ports to the chains' ends.
+set slice_scan_ports {}
+foreach name $slices {
+  regexp {(\d+)$} $name -> index
+  set chain_ports {}
+  for {set local 0} {$local < $scan_chains_per_slice} {incr local} {
+    set chain [expr {$scan_chains_per_slice * $index + $local}]
+    lappend chain_ports scan_in\[$chain\] scan_out\[$chain\]
+  }
+  set x1 [expr {[lindex $site_columns $index] * $column_pitch}]
+  set_io_pin_constraint -pin_names $chain_ports \
+    -region top:[expr {$x1 + $link_box_left}]-[expr {$x1 + $link_box_right}]
+  set slice_scan_ports [concat $slice_scan_ports $chain_ports]
+}
+
+set test_ports {}
+foreach port [ports_like {scan_* test_mode}] {
+  if {[lsearch -exact $slice_scan_ports $port] < 0} {
+    lappend test_ports $port
+  }
+}
 set_io_pin_constraint -pin_names $test_ports \
   -region [top_edge_region $hub_x [expr {$hub_x + $slice_width}]]
 
-set placed [llength [concat $notch_ports $ahb_ports $test_ports \
+set placed [llength [concat $notch_ports $ahb_ports $slice_scan_ports $test_ports \
   [ports_like tile*]]]
 if {$placed != [llength [ports_like *]]} {
   error "[expr {[llength [ports_like *]] - $placed}] ports have no side"

@@ -269,6 +269,8 @@ module lovcen_sfc
   logic [SLICES-1:0]                    slice_stat_noc_err;
   logic [SLICES-1:0]                    slice_stat_panel;
   logic [SLICES-1:0][7:0]               slice_stat_scatter;
+  logic [SLICES-1:0][SLICE_CHAINS-1:0]  slice_scan_in;
+  logic [SLICES-1:0][SLICE_CHAINS-1:0]  slice_scan_out;
 
   // concentrator side of the slice links
   logic [SLICES-1:0]                    pnl_strobe;
@@ -562,7 +564,7 @@ module lovcen_sfc
   // ----------------------------------------------------------------
   // Every signal between the hub and a slice, and the concentrators'
   // strobes, row counts and credits, pass one register stage of their
-  // own near the slice's pins.
+  // own near the slice's pins. So do the slice's scan chains.
   sfc_slice_link u_link0 (
     .clk           (clk),
     .rst_in        (rst_copy[0]),
@@ -584,6 +586,8 @@ module lovcen_sfc
     .strobe_in     (pnl_strobe[0]),
     .cw_credit_in  (out_cw_credit[0]),
     .add_out       (pnl_add[0]),
+    .scan_in_port  (scan_in[2:0]),
+    .scan_out_port (scan_out[2:0]),
     .rst           (slice_rst[0]),
     .cmd_valid     (slice_cmd_valid[0]),
     .cmd_data      (slice_cmd_data[0]),
@@ -602,7 +606,9 @@ module lovcen_sfc
     .stat_errors   (slice_stat_errors[0]),
     .stat_noc_err  (slice_stat_noc_err[0]),
     .stat_panel    (slice_stat_panel[0]),
-    .stat_scatter  (slice_stat_scatter[0])
+    .stat_scatter  (slice_stat_scatter[0]),
+    .scan_in       (slice_scan_in[0]),
+    .scan_out      (slice_scan_out[0])
   );
 
   sfc_slice_link u_link1 (
@@ -626,6 +632,8 @@ module lovcen_sfc
     .strobe_in     (pnl_strobe[1]),
     .cw_credit_in  (out_cw_credit[1]),
     .add_out       (pnl_add[1]),
+    .scan_in_port  (scan_in[5:3]),
+    .scan_out_port (scan_out[5:3]),
     .rst           (slice_rst[1]),
     .cmd_valid     (slice_cmd_valid[1]),
     .cmd_data      (slice_cmd_data[1]),
@@ -644,7 +652,9 @@ module lovcen_sfc
     .stat_errors   (slice_stat_errors[1]),
     .stat_noc_err  (slice_stat_noc_err[1]),
     .stat_panel    (slice_stat_panel[1]),
-    .stat_scatter  (slice_stat_scatter[1])
+    .stat_scatter  (slice_stat_scatter[1]),
+    .scan_in       (slice_scan_in[1]),
+    .scan_out      (slice_scan_out[1])
   );
 
   sfc_slice_link u_link2 (
@@ -668,6 +678,8 @@ module lovcen_sfc
     .strobe_in     (pnl_strobe[2]),
     .cw_credit_in  (out_cw_credit[2]),
     .add_out       (pnl_add[2]),
+    .scan_in_port  (scan_in[8:6]),
+    .scan_out_port (scan_out[8:6]),
     .rst           (slice_rst[2]),
     .cmd_valid     (slice_cmd_valid[2]),
     .cmd_data      (slice_cmd_data[2]),
@@ -686,7 +698,9 @@ module lovcen_sfc
     .stat_errors   (slice_stat_errors[2]),
     .stat_noc_err  (slice_stat_noc_err[2]),
     .stat_panel    (slice_stat_panel[2]),
-    .stat_scatter  (slice_stat_scatter[2])
+    .stat_scatter  (slice_stat_scatter[2]),
+    .scan_in       (slice_scan_in[2]),
+    .scan_out      (slice_scan_out[2])
   );
 
   sfc_slice_link u_link3 (
@@ -710,6 +724,8 @@ module lovcen_sfc
     .strobe_in     (pnl_strobe[3]),
     .cw_credit_in  (out_cw_credit[3]),
     .add_out       (pnl_add[3]),
+    .scan_in_port  (scan_in[11:9]),
+    .scan_out_port (scan_out[11:9]),
     .rst           (slice_rst[3]),
     .cmd_valid     (slice_cmd_valid[3]),
     .cmd_data      (slice_cmd_data[3]),
@@ -728,7 +744,9 @@ module lovcen_sfc
     .stat_errors   (slice_stat_errors[3]),
     .stat_noc_err  (slice_stat_noc_err[3]),
     .stat_panel    (slice_stat_panel[3]),
-    .stat_scatter  (slice_stat_scatter[3])
+    .stat_scatter  (slice_stat_scatter[3]),
+    .scan_in       (slice_scan_in[3]),
+    .scan_out      (slice_scan_out[3])
   );
 
   sfc_slice_link u_link4 (
@@ -752,6 +770,8 @@ module lovcen_sfc
     .strobe_in     (pnl_strobe[4]),
     .cw_credit_in  (out_cw_credit[4]),
     .add_out       (pnl_add[4]),
+    .scan_in_port  (scan_in[14:12]),
+    .scan_out_port (scan_out[14:12]),
     .rst           (slice_rst[4]),
     .cmd_valid     (slice_cmd_valid[4]),
     .cmd_data      (slice_cmd_data[4]),
@@ -770,7 +790,9 @@ module lovcen_sfc
     .stat_errors   (slice_stat_errors[4]),
     .stat_noc_err  (slice_stat_noc_err[4]),
     .stat_panel    (slice_stat_panel[4]),
-    .stat_scatter  (slice_stat_scatter[4])
+    .stat_scatter  (slice_stat_scatter[4]),
+    .scan_in       (slice_scan_in[4]),
+    .scan_out      (slice_scan_out[4])
   );
 
   sfc_slice_link u_link5 (
@@ -794,6 +816,8 @@ module lovcen_sfc
     .strobe_in     (pnl_strobe[5]),
     .cw_credit_in  (out_cw_credit[5]),
     .add_out       (pnl_add[5]),
+    .scan_in_port  (scan_in[17:15]),
+    .scan_out_port (scan_out[17:15]),
     .rst           (slice_rst[5]),
     .cmd_valid     (slice_cmd_valid[5]),
     .cmd_data      (slice_cmd_data[5]),
@@ -812,7 +836,9 @@ module lovcen_sfc
     .stat_errors   (slice_stat_errors[5]),
     .stat_noc_err  (slice_stat_noc_err[5]),
     .stat_panel    (slice_stat_panel[5]),
-    .stat_scatter  (slice_stat_scatter[5])
+    .stat_scatter  (slice_stat_scatter[5]),
+    .scan_in       (slice_scan_in[5]),
+    .scan_out      (slice_scan_out[5])
   );
 
   sfc_slice_link u_link6 (
@@ -836,6 +862,8 @@ module lovcen_sfc
     .strobe_in     (pnl_strobe[6]),
     .cw_credit_in  (out_cw_credit[6]),
     .add_out       (pnl_add[6]),
+    .scan_in_port  (scan_in[20:18]),
+    .scan_out_port (scan_out[20:18]),
     .rst           (slice_rst[6]),
     .cmd_valid     (slice_cmd_valid[6]),
     .cmd_data      (slice_cmd_data[6]),
@@ -854,7 +882,9 @@ module lovcen_sfc
     .stat_errors   (slice_stat_errors[6]),
     .stat_noc_err  (slice_stat_noc_err[6]),
     .stat_panel    (slice_stat_panel[6]),
-    .stat_scatter  (slice_stat_scatter[6])
+    .stat_scatter  (slice_stat_scatter[6]),
+    .scan_in       (slice_scan_in[6]),
+    .scan_out      (slice_scan_out[6])
   );
 
   sfc_slice_link u_link7 (
@@ -878,6 +908,8 @@ module lovcen_sfc
     .strobe_in     (pnl_strobe[7]),
     .cw_credit_in  (out_cw_credit[7]),
     .add_out       (pnl_add[7]),
+    .scan_in_port  (scan_in[23:21]),
+    .scan_out_port (scan_out[23:21]),
     .rst           (slice_rst[7]),
     .cmd_valid     (slice_cmd_valid[7]),
     .cmd_data      (slice_cmd_data[7]),
@@ -896,13 +928,15 @@ module lovcen_sfc
     .stat_errors   (slice_stat_errors[7]),
     .stat_noc_err  (slice_stat_noc_err[7]),
     .stat_panel    (slice_stat_panel[7]),
-    .stat_scatter  (slice_stat_scatter[7])
+    .stat_scatter  (slice_stat_scatter[7]),
+    .scan_in       (slice_scan_in[7]),
+    .scan_out      (slice_scan_out[7])
   );
 
   // ----------------------------------------------------------------
   // Slices
   // ----------------------------------------------------------------
-  // Chains 3i to 3i+2 run through slice i.
+  // Chains 3i to 3i+2 run through link i and slice i.
   sfc_slice u_slice0 (
     .clk           (clk),
     .rst           (slice_rst[0]),
@@ -932,8 +966,8 @@ module lovcen_sfc
     .stat_panel    (slice_stat_panel[0]),
     .stat_scatter  (slice_stat_scatter[0]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[2:0]),
-    .scan_out      (scan_out[2:0])
+    .scan_in       (slice_scan_in[0]),
+    .scan_out      (slice_scan_out[0])
   );
 
   sfc_slice u_slice1 (
@@ -965,8 +999,8 @@ module lovcen_sfc
     .stat_panel    (slice_stat_panel[1]),
     .stat_scatter  (slice_stat_scatter[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[5:3]),
-    .scan_out      (scan_out[5:3])
+    .scan_in       (slice_scan_in[1]),
+    .scan_out      (slice_scan_out[1])
   );
 
   sfc_slice u_slice2 (
@@ -998,8 +1032,8 @@ module lovcen_sfc
     .stat_panel    (slice_stat_panel[2]),
     .stat_scatter  (slice_stat_scatter[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[8:6]),
-    .scan_out      (scan_out[8:6])
+    .scan_in       (slice_scan_in[2]),
+    .scan_out      (slice_scan_out[2])
   );
 
   sfc_slice u_slice3 (
@@ -1031,8 +1065,8 @@ module lovcen_sfc
     .stat_panel    (slice_stat_panel[3]),
     .stat_scatter  (slice_stat_scatter[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:9]),
-    .scan_out      (scan_out[11:9])
+    .scan_in       (slice_scan_in[3]),
+    .scan_out      (slice_scan_out[3])
   );
 
   sfc_slice u_slice4 (
@@ -1064,8 +1098,8 @@ module lovcen_sfc
     .stat_panel    (slice_stat_panel[4]),
     .stat_scatter  (slice_stat_scatter[4]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[14:12]),
-    .scan_out      (scan_out[14:12])
+    .scan_in       (slice_scan_in[4]),
+    .scan_out      (slice_scan_out[4])
   );
 
   sfc_slice u_slice5 (
@@ -1097,8 +1131,8 @@ module lovcen_sfc
     .stat_panel    (slice_stat_panel[5]),
     .stat_scatter  (slice_stat_scatter[5]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[17:15]),
-    .scan_out      (scan_out[17:15])
+    .scan_in       (slice_scan_in[5]),
+    .scan_out      (slice_scan_out[5])
   );
 
   sfc_slice u_slice6 (
@@ -1130,8 +1164,8 @@ module lovcen_sfc
     .stat_panel    (slice_stat_panel[6]),
     .stat_scatter  (slice_stat_scatter[6]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[20:18]),
-    .scan_out      (scan_out[20:18])
+    .scan_in       (slice_scan_in[6]),
+    .scan_out      (slice_scan_out[6])
   );
 
   sfc_slice u_slice7 (
@@ -1163,8 +1197,8 @@ module lovcen_sfc
     .stat_panel    (slice_stat_panel[7]),
     .stat_scatter  (slice_stat_scatter[7]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[23:21]),
-    .scan_out      (scan_out[23:21])
+    .scan_in       (slice_scan_in[7]),
+    .scan_out      (slice_scan_out[7])
   );
 
   // ----------------------------------------------------------------

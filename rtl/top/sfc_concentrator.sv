@@ -56,6 +56,36 @@ module sfc_concentrator
   } beat_info_t;
 
   // ----------------------------------------------------------------
+  // Job and depth input register
+  // ----------------------------------------------------------------
+  // The dispatcher stands in the hub, up to 440 um away, so its job and
+  // depth words are registered here before any arithmetic. Both arrive
+  // one cycle later, in their order.
+  logic        start;
+  logic [3:0]  start_id;
+  logic [11:0] start_bands;
+  logic [9:0]  start_strips;
+  logic        depth_arrived;
+  logic [7:0]  depth_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start         <= 1'b0;
+      depth_arrived <= 1'b0;
+    end else begin
+      start         <= job_start;
+      depth_arrived <= depth_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_id     <= job_id;
+    start_bands  <= job_bands;
+    start_strips <= job_strips;
+    depth_word   <= depth_value;
+  end
+
+  // ----------------------------------------------------------------
   // Tile requests and credits
   // ----------------------------------------------------------------
   logic              strobe;
@@ -102,8 +132,8 @@ module sfc_concentrator
       depth_change  <= 1'b0;
       credit        <= 10'(CREDIT_DEPTH_RESET);
     end else begin
-      if (depth_write) begin
-        depth_pending <= depth_value;
+      if (depth_arrived) begin
+        depth_pending <= depth_word;
         depth_change  <= 1'b1;
       end else if (depth_apply) begin
         depth_change <= 1'b0;
@@ -121,8 +151,8 @@ module sfc_concentrator
   end
 
   always_ff @(posedge clk) begin
-    if (depth_write) begin
-      depth_delta <= 9'(depth_value) - 9'(depth_apply ? depth_pending : depth);
+    if (depth_arrived) begin
+      depth_delta <= 9'(depth_word) - 9'(depth_apply ? depth_pending : depth);
     end
   end
 
@@ -178,11 +208,11 @@ module sfc_concentrator
 
   // The job's shape, qualified by job_active
   always_ff @(posedge clk) begin
-    if (job_start) begin
-      id        <= job_id;
-      last_band <= job_bands - 12'd1;
-      last_pair <= 9'((job_strips - 10'd1) >> 1);
-      odd       <= job_strips[0];
+    if (start) begin
+      id        <= start_id;
+      last_band <= start_bands - 12'd1;
+      last_pair <= 9'((start_strips - 10'd1) >> 1);
+      odd       <= start_strips[0];
     end
   end
 
@@ -193,11 +223,11 @@ module sfc_concentrator
       pair       <= '0;
       final_pair <= 1'b0;
       beat       <= '0;
-    end else if (job_start) begin
+    end else if (start) begin
       job_active <= 1'b1;
       band       <= '0;
       pair       <= '0;
-      final_pair <= job_strips <= 10'd2;
+      final_pair <= start_strips <= 10'd2;
       beat       <= '0;
     end else if (strobe) begin
       beat <= beat + 6'd1;
@@ -259,7 +289,7 @@ module sfc_concentrator
   assign captured = stage_info[CAPTURE];
 
   always_ff @(posedge clk) begin
-    if (rst || job_start) begin
+    if (rst || start) begin
       sequence_number <= '0;
     end else if (capture && captured.last) begin
       sequence_number <= sequence_number + 12'd1;

@@ -3,6 +3,7 @@
 // ------------------------------------------------------------------
 module sfc_slice_link
   import sfc_pkg::*;
+  import sfc_top_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst_in,
@@ -29,6 +30,10 @@ module sfc_slice_link
   input  logic                     cw_credit_in,
   output logic [6:0]               add_out,
 
+  // scan ports
+  input  logic [SLICE_CHAINS-1:0]  scan_in_port,
+  output logic [SLICE_CHAINS-1:0]  scan_out_port,
+
   // slice side
   output logic                     rst,
   output logic                     cmd_valid,
@@ -48,7 +53,9 @@ module sfc_slice_link
   input  logic [15:0]              stat_errors,
   input  logic                     stat_noc_err,
   input  logic                     stat_panel,
-  input  logic [7:0]               stat_scatter
+  input  logic [7:0]               stat_scatter,
+  output logic [SLICE_CHAINS-1:0]  scan_in,
+  input  logic [SLICE_CHAINS-1:0]  scan_out
 );
 
   // ----------------------------------------------------------------
@@ -125,5 +132,23 @@ module sfc_slice_link
       scatter_out <= stat_scatter;
     end
   end
+
+  // ----------------------------------------------------------------
+  // Scan chains
+  // ----------------------------------------------------------------
+  // Each chain through the slice passes a plain register on its way in
+  // and out, so that the scan ports see a nearby register and not the
+  // slice's pins across the die. The layout keeps these stages off the
+  // top's own chains, and every chain through a slice is two flops longer.
+  logic [SLICE_CHAINS-1:0] scan_in_stage;
+  logic [SLICE_CHAINS-1:0] scan_out_stage;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage  <= scan_in_port;
+    scan_out_stage <= scan_out;
+  end
+
+  assign scan_in       = scan_in_stage;
+  assign scan_out_port = scan_out_stage;
 
 endmodule
