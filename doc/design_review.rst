@@ -14,7 +14,9 @@ design work, by working concrete cases through it. A second review of the
 plan followed with six more cases (R1 to R6). The specification changed
 the plan's slice handshakes, completion and reset rules, and those
 changes were reviewed in the same way before the RTL was integrated (S1
-to S11). Every finding is listed below with the fix that the
+to S11). The later changes (point-to-point assignments, slice links,
+smaller queues, three chains a slice, three row-pointer beats) were
+reviewed again (L1 to L7). Every finding is listed below with the fix that the
 specification now carries and the testbench run or layout run that
 covers it. Run names are those of the testbench's test plan.
 
@@ -126,4 +128,25 @@ S10  medium   A depth write waited behind a job  Depth entries are taken in queu
               the stated next-band rule
 S11  medium   A completion overwrote DONE_*      Completion queue shown in DONE_*,  Runs csr and compress
               while software read them           taken by a write to DONE_JOB
+L1   medium   The top channel was sized for a    Recount and resize the channel     Open: top global route
+              149-bit broadcast; point to point  before the outline is frozen       (not yet run)
+              commands make 2,052 wires, which
+              need about 76 um
+L2   high     A short core reset lets a slice's  Reset the links' control registers Open: no run yet
+              last push cross its link into a    and stretch the reset
+              top already out of reset
+L3   high     Ports open before the slices       Gate the ports with a reset-done   Open: run core_reset checks
+              behind them leave reset            bit taken after the slices         only the first cycles
+L4   medium   Index and value words alternate,   Gather a whole line per stream     Open: no compress throughput
+              so compressed writes carry at most and raise the word credits         figure yet
+              32 bytes and compress runs at a
+              fraction of its read rate
+L5   medium   Four job slots leave a port idle   Eight slots, or let jobs for free  Open: no run yet
+              behind a job that waits for its    ports start past a waiting one
+              own port
+L6   medium   The slice outline came from 8,422  Resize from the settled count      Open: slice placement reads
+              flops, not the 9,000 now held                                         45% with the fixed outline
+L7   medium   Crossing wires over an upper       Route them on M7 alone             Open: top routing not run
+              slice were given M6, which the
+              slice owns
 ==== ======== ================================== ================================== ==============================
