@@ -27,6 +27,10 @@ T3    lovcen_sfc synthesis            -8 est.   n/a          n/a     n/a        
 T4    lovcen_sfc global placement     -312      -12,000      n/a     not run       n/a   n/a        78,436  before 3d700ed
 S3    sfc_slice  global placement     -5.4      -5.4         n/a     not run       n/a   11,892     37,190  a03d698
 T5    lovcen_sfc global placement     -361.2    -4,264       n/a     not run       n/a   235,970    n/a     a03d698
+S4    sfc_slice  routing              +24.2     0            +12.1   6 (GR)        78    7,454      49,214  before 4a8de6b
+S5    sfc_slice  sign-off, whole      +31.5     0            +10.5   n/a           49    7,361      49,214  before 4a8de6b
+S7    sfc_slice  sign-off, scratch    +31.4     0            +12.3   n/a           0     7,420      51,138  scratch, fixes of 4a8de6b
+T6    lovcen_sfc global placement     -22.7     -22.7        n/a     not run       n/a   n/a        n/a     02c4c2d
 ===== ========== ==================== ========= ============ ======= ============= ===== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -44,6 +48,9 @@ B2    bench, twelve runs                    11 passed, 7,344 rows     before a03
 B3    bench, twelve runs                    12 passed, 7,240 rows     a03d698
 M1    mutants, top draw                     22 of 30 all (73%),       9458813
                                             15 of 20 control (75%)
+B4    bench, twelve runs                    12 passed, 8,000 rows     0dc59b5
+M2    mutants, top draw                     24 of 30 all (80%),       0dc59b5
+                                            18 of 20 control (90%)
 ===== ===================================== ========================= ==========
 
 2 Records
@@ -57,4 +64,5 @@ Record                                  Decision
 01_first_synthesis.rst                  Slice outline from S1, top over its size
 02_top_rework.rst                       Top shrunk and slice links added, T1 to T4
 03_bench_first_pass.rst                 Bench from failing to passing, throughput
+04_slice_route.rst                      Slice clock tree, routing, GDS and sign-off
 ======================================= ==============================================
