@@ -36,3 +36,13 @@ SIM = poppy sim --threads $(THREADS)
 define prove
 THREADS=$(THREADS) tools/eqcheck/prove.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" $(7)
 endef
+
+# ------------------------------------------------------------------
+# Gate-level simulations
+# ------------------------------------------------------------------
+# A netlist runs in four states from an unknown start, with the cells'
+# delays and timing checks off. The netlists carry no time unit.
+SIM_NETLIST = $(SIM) -nospecify --timescale 1ns/1ps
+
+# usage: $(call simulate_netlist,TESTBENCH,FILES,PLUSARGS)
+simulate_netlist = $(SIM_NETLIST) --top $(1) $(2) $(3)

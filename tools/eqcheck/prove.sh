@@ -47,6 +47,26 @@ done
 gatesyn ref --top "$top" "${ref_options[@]}" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]}"
 
+# ------------------------------------------------------------------
+# Undefined values of the reference
+# ------------------------------------------------------------------
+# The reference holds x where the RTL leaves a value open, and the proof
+# takes such an x as any value. A finding that the list does not hold
+# stops the proof, so that every new x is looked at first.
+undefined_list=${UNDEFINED_LIST:-$here/undefined.txt}
+[ -f "$undefined_list" ] || { echo "prove: $undefined_list is missing" >&2; exit 4; }
+undefined=$(grep -E '^(x|z|undriven|full_case|parallel_case) ' "$work/in/findings.txt" || true)
+unlisted=$(grep -vxF -f <(grep -vE '^(#|$)' "$undefined_list") <<< "$undefined" || true)
+if [ -n "$unlisted" ]; then
+  echo "prove: the reference has undefined values that $undefined_list does not list:" >&2
+  echo "$unlisted" >&2
+  exit 4
+fi
+golden_x=free
+if [ -n "$undefined" ]; then
+  golden_x=dont_care
+fi
+
 # Scan outputs exist only in the stitched netlist, so both sides drop them.
 if [ -n "$removed_ports" ]; then
   tclsh "$here/drop_ports.tcl" "$netlist" "$work/in/net.v" $removed_ports
@@ -69,6 +89,7 @@ sed -e "s|@TOP@|$top|" \
     -e "s|@LIBS@|${lib_list%, }|" \
     -e "s|@CLOCKS@|${clock_list%, }|" \
     -e "s|@HINTS@|$hint_list|" \
+    -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|${THREADS:-4}|" \
     "$here/job.yaml.in" > "$work/job.yaml"
 
