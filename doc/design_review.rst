@@ -132,11 +132,16 @@ L1   medium   The top channel was sized for a    Recount and resize the channel 
               149-bit broadcast; point to point  before the outline is frozen       (not yet run)
               commands make 2,052 wires, which
               need about 76 um
-L2   high     A short core reset lets a slice's  Reset the links' control registers Open: no run yet
-              last push cross its link into a    and stretch the reset
-              top already out of reset
-L3   high     Ports open before the slices       Gate the ports with a reset-done   Open: run core_reset checks
-              behind them leave reset            bit taken after the slices         only the first cycles
+L2   high     A short core reset lets a slice's  The units' reset copies release    Open: no run yet
+              last push cross its link into a    two cycles after the links', with
+              top already out of reset           the slices' logic, so a slice's
+                                                 last outputs meet units held in
+                                                 reset
+L3   high     Ports open before the slices       Ports, queues and the AHB side's   Open: run core_reset checks
+              behind them leave reset            core status leave reset with the   only the first cycles
+                                                 slices' logic, and doorbells are
+                                                 refused until the depths are
+                                                 resent
 L4   medium   Index and value words alternate,   Gather a whole line per stream     Open: no compress throughput
               so compressed writes carry at most and raise the word credits         figure yet
               32 bytes and compress runs at a

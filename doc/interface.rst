@@ -359,27 +359,71 @@ once their dense banks are full. Beats of one band may have gaps.
 7 Resets
 ========
 
+7.1 Core reset
+--------------
+
 A core reset alone (``rst_n`` low) drops running and queued jobs and
-their completions, empties both queues and sets STATUS bit 2 while it
-lasts. IRQ_STATUS bit 2 is set when the AHB side sees the core leave
-reset, so at power-on it is set only if ``hresetn`` rose first. Every
-NoC, tile and write port stops driving a valid and accepting transfers
-within two ``clk`` cycles after ``rst_n`` falls, and opens again about
-six ``clk`` cycles after it rises, once the reset has passed its
-synchronizer and pipeline. On release the AHB side sends every
-CREDIT_DEPTHn again as a configuration entry, ahead of any software
-write, and doorbell writes get an ERROR response until that resend is
-done (STATUS bit 3). A CREDIT_DEPTHn write during the core reset updates
-the register and is carried by the resend. A doorbell accepted in the
-last few cycles before a core reset may be dropped or run, and that
-order is free. The NoC router and the engines must be reset with
-``rst_n``, since responses and credits in flight are lost.
+their completions and empties both queues. The registers stay readable
+and writable over AHB-Lite throughout. STATUS bit 2 is set while the
+reset lasts, and IRQ_STATUS bit 2 is set when the AHB side sees the core
+leave reset, so at power-on it is set only if ``hresetn`` rose first.
+The NoC router and the engines must be reset with ``rst_n``, since
+responses and credits in flight are lost.
+
+The ports' behaviour is listed below by ``clk`` edge. After ``rst_n``
+falls, edge 1 is the next rising edge. The outputs hold the values of
+the second column after edge 2, and inputs are ignored at edge 2 and
+later, so a beat sent or a request taken at edge 1 or 2 belongs to the
+traffic that the reset drops. After ``rst_n`` rises, edge 1 is the first
+rising edge at which ``rst_n`` is taken high, which can be one edge
+later when ``rst_n`` rises within a setup time of an edge. These counts
+hold for a reset of any length. For a pulse that spans a single edge,
+edge 1 after the rise is edge 2 after the fall.
+
+================= ==================== =======================================
+Port              In reset             After ``rst_n`` rises
+================= ==================== =======================================
+tileK_req_ready   Low                  High after edge 8, so the first
+                                       request is taken at edge 9
+tileK_credit      Ignored              Counted when high at edge 8 or later
+tileK_valid       Low                  Low until a job's first beat
+nocN_req_valid    Low                  Low until a job's first read
+nocN_rsp_ready    Low                  Low until the port presents its first
+                                       request
+cwr_valid         Low                  Low until a compress job's first write
+cwr_rsp_valid     Ignored              Taken when high at edge 8 or later,
+                                       and must answer a write
+================= ==================== =======================================
+
+The AHB side sees the core enter reset, and sets STATUS bit 2, at the
+second ``hclk`` rising edge after ``clk`` edge 1, or the third where its
+synchronizer resolves late. A doorbell accepted before then may be
+dropped or run, and that order is free. After ``rst_n`` rises, STATUS
+bit 2 clears at the second ``hclk`` rising edge after ``clk`` edge 7, or
+the third. The AHB side then sends every CREDIT_DEPTHn again as a
+configuration entry, ahead of any software write, port 0 first and one
+at each following ``hclk`` edge that is not the wait state of a
+CREDIT_DEPTHn write. STATUS bit 3 stays set until the last of them has
+been sent, and until all four depths have been written since the last
+AHB reset. A DOORBELL write gets an ERROR response while STATUS bit 2 or
+bit 3 is set. A CREDIT_DEPTHn write during the core reset or the resend
+updates the register and is carried by the resend.
+
+7.2 AHB reset
+-------------
 
 An AHB reset alone (``hresetn`` low) returns every register to its reset
-value and empties both queues. The core's copies of the credit depths
-are kept until software writes CREDIT_DEPTHn again, so that a running
-port never sees its depth change. Jobs running or queued in the core
-finish and deliver their data, but their completions are not reported
-(STATUS bit 4). A transfer in the first ``hclk`` cycle after ``hresetn``
-rises is accepted, and a DOORBELL there gets an ERROR response because
-the credit depths have not been written.
+value at the first ``hclk`` edge at which ``hresetn`` is low, and empties
+both queues. The core's copies of the credit depths are kept until
+software writes CREDIT_DEPTHn again, so that a running port never sees
+its depth change. The NoC, tile and write ports keep running. Jobs
+running or queued in the core finish and deliver their data, but their
+completions are not reported (STATUS bit 4). The core takes no job or
+configuration entry from the time it sees the AHB reset, two ``clk``
+edges after the first ``hclk`` edge of it (three where its synchronizer
+resolves late), until two or three ``clk`` edges after the first
+``hclk`` edge at which ``hresetn`` is high.
+
+A transfer in the first ``hclk`` cycle after ``hresetn`` rises is
+accepted, and a DOORBELL there gets an ERROR response because the credit
+depths have not been written.

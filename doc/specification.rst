@@ -369,8 +369,8 @@ the slice and one on its way out, so that the scan ports meet a
 register in the top channel and not a lower slice's pin. The links
 add a cycle each way to a slice's NoC round trip and to its request
 credit loop. The concentrators' pin stage is the link's register, so the
-links add nothing to the tile port latency. A slice enters and leaves
-reset one cycle after the top's units.
+links add nothing to the tile port latency. Section 5.2 gives the order
+in which the slices and the top's units enter and leave reset.
 
 4.3 NoC interfaces
 ------------------
@@ -471,26 +471,64 @@ delay of one core period.
 Control flops have a synchronous reset, because no ASAP7 scan flop has
 an asynchronous one. Wide payload registers qualified by a valid bit,
 such as the holding registers, queue words, beat and line registers and
-the job table's sums, have no reset. ``rst_n`` passes a synchronizer
-with asynchronous assertion and synchronous release, which ``test_mode``
-bypasses, and then a pipeline of registers to the core units and,
-through their links, to the slices. ``hresetn`` is released on an
+the job table's sums, have no reset. ``hresetn`` is released on an
 ``hclk`` edge by the system, so it is a synchronous input that resets
 the AHB side directly.
 
+``rst_n`` passes a synchronizer with asynchronous assertion and
+synchronous release, which ``test_mode`` bypasses, and then the reset
+pipeline (``u_reset_pipe``). The pipeline sets all its stages at the
+first edge after the synchronizer asserts and releases them one level a
+cycle. Its copies 0 to 7 go to the slice links, and a slice takes its
+reset through two more registers, the link's and its own input stage.
+Copies 8 to 19 go to the top's units and to the core status
+synchronizer, and are released two cycles after the links' copies. The
+top's units therefore leave reset in the same cycle as the slices'
+logic, so no port opens and no slice report is taken while a slice is
+still in reset. On assertion the units are reset two cycles before the
+slices' logic, and a slice's last outputs reach only units that already
+hold their reset.
+
+The release order is listed below. Edge 1 is the first rising ``clk``
+edge at which the synchronizer takes ``rst_n`` high, and each register
+named is low after the edge given. In function mode the counts hold
+for a reset of any length, down to a pulse inside one cycle, because the
+synchronizer holds its output for at least two edges.
+
+==== ==========================================================
+Edge Released after this edge
+==== ==========================================================
+2    Synchronizer output
+5    Pipeline copies 0 to 7, so each link takes its slice's
+     outputs again from edge 6 on
+6    Reset pins of the slices
+7    Slices' input reset stage, pipeline copies 8 to 19 (units,
+     descriptor and completion queues, status synchronizers)
+==== ==========================================================
+
+The units and the slices run from edge 8 on. On assertion, with edge 1
+the first rising edge after ``rst_n`` falls, every copy is set after edge
+1, the units and the slices' reset pins after edge 2, and the slices'
+logic after edge 3. The interface document gives what the ports show at
+these edges.
+
 Each half of each FIFO is reset by its own domain's reset and by the
 other domain's reset synchronized into it. The dispatcher reads the
-descriptor queue only when both halves are out of reset. The reset
-behaviour seen at the ports is given in the interface document.
+descriptor queue only when both halves are out of reset.
 
-The core's reset status reaches the hclk side through a synchronizer
-(``u_core_status_sync``) that is not reset. An AHB reset alone therefore
-never looks like the core leaving reset, which would set IRQ_STATUS bit
-2 and resend the credit depths.
+The core's reset status reaches the hclk side from copy 19 through a
+synchronizer (``u_core_status_sync``) that is not reset. The AHB side
+thus sees the core out of reset only once the slices are, and an AHB
+reset alone never looks like the core leaving reset, which would set
+IRQ_STATUS bit 2 and resend the credit depths. After a core reset the
+AHB side resends all four credit depths before it accepts a doorbell.
 
-When the clk side sees the AHB reset, the dispatcher marks every job
-then running as orphaned. An orphaned job runs to its end, but its
-completion entry is discarded.
+The AHB side's reset status (``ahb_ready``) reaches the clk side through
+two flops (``u_ahb_status_sync``). While the clk side sees the AHB reset,
+the dispatcher takes nothing from the descriptor queue and marks every
+job then running as orphaned. An orphaned job runs to its end, but its
+completion entry is discarded. The concentrators keep their credit
+depths and counts through an AHB reset alone.
 
 5.3 Modes
 ---------

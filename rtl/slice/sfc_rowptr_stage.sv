@@ -388,11 +388,26 @@ module sfc_rowptr_stage
   // ----------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // The checks start once rst has been high at four edges in a row. A
+  // random power-up state can pulse rst and the state behind it before
+  // the real reset has arrived.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (&{reset_history, rst}) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     request |-> reserved <= 6'(STAGING_DEPTH - 16));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     fill_valid |-> staging_count <= 6'(STAGING_DEPTH - 4));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     buffer_write |-> !walk_read);
+`endif
 
 endmodule

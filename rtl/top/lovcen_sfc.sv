@@ -90,6 +90,10 @@ module lovcen_sfc
   // Core reset
   // ----------------------------------------------------------------
   // Copies 0 to 7 go to the slice links, the rest to the units named below.
+  // A slice takes its reset through two more registers, its link's and its
+  // own input stage. The units' copies are therefore released two cycles
+  // after the links' copies, so that no port opens and no slice report is
+  // taken before the slices have left reset.
   localparam int RST_DISPATCHER  = 8;
   localparam int RST_NOC0        = 9;
   localparam int RST_NOC1        = 10;
@@ -112,8 +116,10 @@ module lovcen_sfc
   );
 
   sfc_reset_pipe #(
-    .GROUPS (4),
-    .COPIES (RST_COPIES)
+    .GROUPS       (4),
+    .COPIES       (RST_COPIES),
+    .EARLY_COPIES (SLICES),
+    .LAG_CYCLES   (2)
   ) u_reset_pipe (
     .clk     (clk),
     .rst_in  (core_rst),

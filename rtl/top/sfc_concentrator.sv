@@ -327,9 +327,6 @@ module sfc_concentrator
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
-    capture |-> out_valid[0] && (out_valid[1] || !captured.high));
-
   // ----------------------------------------------------------------
   // Compressed word queues
   // ----------------------------------------------------------------
@@ -444,7 +441,27 @@ module sfc_concentrator
     link_word <= queue_head[stream_side];
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks start once rst has been high at four edges in a row. A
+  // random power-up state can pulse rst and the state behind it before
+  // the real reset has arrived.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (&{reset_history, rst}) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    capture |-> out_valid[0] && (out_valid[1] || !captured.high));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     streaming |-> queue_valid[stream_side]);
+`endif
 
 endmodule

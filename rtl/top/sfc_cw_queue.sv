@@ -149,7 +149,25 @@ module sfc_cw_queue
   assign head.final_word = ends[read_index]
                         || (count > (INDEX_BITS+1)'(1) ? starts[read_index + INDEX_BITS'(1)] : !tail_open);
 
-  assert property (@(posedge clk) disable iff (rst)
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks start once rst has been high at four edges in a row. A
+  // random power-up state can pulse rst and the state behind it before
+  // the real reset has arrived.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (&{reset_history, rst}) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     push |-> count + (INDEX_BITS+1)'(settle) != (INDEX_BITS+1)'(DEPTH) || pop);
+`endif
 
 endmodule

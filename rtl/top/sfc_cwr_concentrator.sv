@@ -145,9 +145,6 @@ module sfc_cwr_concentrator
     assign cwr_data[index*FILL_BITS +: FILL_BITS] = ~lane_data_n;
   end
 
-  assert property (@(posedge clk) disable iff (rst)
-    line_done |-> !cwr_valid);
-
   // ----------------------------------------------------------------
   // Write record and responses
   // ----------------------------------------------------------------
@@ -204,7 +201,27 @@ module sfc_cwr_concentrator
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks start once rst has been high at four edges in a row. A
+  // random power-up state can pulse rst and the state behind it before
+  // the real reset has arrived.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (&{reset_history, rst}) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    line_done |-> !cwr_valid);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     response |-> record_count != '0);
+`endif
 
 endmodule

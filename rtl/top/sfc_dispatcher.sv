@@ -680,13 +680,28 @@ module sfc_dispatcher
   // ----------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks start once rst has been high at four edges in a row. A
+  // random power-up state can pulse rst and the state behind it before
+  // the real reset has arrived.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (&{reset_history, rst}) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A link holds a report only until the slice's next one, so every
   // event must be taken before that.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       stat_panel[slice] |-> !panel_pending[slice]);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       stat_done[slice] |-> !done_pending[slice] && strips_held[slice] != 2'd0);
   end
+`endif
 
 endmodule

@@ -316,11 +316,26 @@ module sfc_noc_if
   // ----------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks start once rst has been high at four edges in a row. A
+  // random power-up state can pulse rst and the state behind it before
+  // the real reset has arrived.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (&{reset_history, rst}) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar slice = 0; slice < 4; slice++) begin : gen_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       load[slice] |-> !feed_valid[slice] || feed_part[slice] == 2'd3);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       rd_valid[slice] |-> queue_count[slice] != (QUEUE_BITS+1)'(QUEUE_DEPTH) || queue_pop[slice]);
   end
+`endif
 
 endmodule
