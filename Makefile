@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 include tools/tools.mk
 -include flow/layout.mk
+-include $(wildcard scripts/*.mk)
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -51,17 +52,43 @@ $(BUILD)/lovcen_sfc/synth.v: $(TOP_RTL) designs/lovcen_sfc.json constraints/lovc
 # ------------------------------------------------------------------
 # Equivalence with the RTL
 # ------------------------------------------------------------------
-.PHONY: equiv-slice-synth equiv-slice-placed
+.PHONY: equiv-slice-synth equiv-slice-placed test-equiv
+
+EQUIV_DIR ?= $(BUILD)/sfc_slice
 
 equiv-slice-synth: $(BUILD)/sfc_slice/synth.v
-	$(call prove,sfc_slice,$<,$(BUILD)/sfc_slice/equiv_synth,clk,$(BUILD)/sfc_slice/hints,,$(SLICE_RTL))
+	$(call prove,sfc_slice,$<,$(EQUIV_DIR)/equiv_synth,clk,$(BUILD)/sfc_slice/hints,,$(SLICE_RTL))
 
 # The placed netlist carries stitched chains, compared with scan_en low.
 # A proof that fails or stays undecided fails the target unless
 # signoff/pending lists it under the key equiv_slice_placed.
 equiv-slice-placed: $(SLICE_PLACED_NETLIST) $(BUILD)/sfc_slice/synth.v
-	@$(call prove,sfc_slice,$<,$(BUILD)/sfc_slice/equiv_placed,clk,$(BUILD)/sfc_slice/hints,scan_out,$(SLICE_RTL)) || \
+	@$(call prove,sfc_slice,$<,$(EQUIV_DIR)/equiv_placed,clk,$(BUILD)/sfc_slice/hints,scan_out,$(SLICE_RTL)) || \
 	  { grep -q '^equiv_slice_placed ' signoff/pending && echo "equiv_slice_placed: FAIL, listed in signoff/pending" ; }
+
+# The placed netlist with one gate inverted, at the stat_busy port and in
+# the read of the row-pointer staging register. Each case passes only
+# when the proof ends with a difference (exit 1), not with no answer.
+# The last case takes the staging read off the list of accepted x
+# values, and passes only when the proof stops on it.
+test-equiv: $(SLICE_PLACED_NETLIST) $(BUILD)/sfc_slice/synth.v
+	@for edit in port staging; do \
+	  mkdir -p $(EQUIV_DIR)/equiv_case_$$edit; \
+	  python3 tests/cases/equiv/invert_gate.py $$edit $< $(EQUIV_DIR)/equiv_case_$$edit/net.v; \
+	  status=0; \
+	  $(call prove,sfc_slice,$(EQUIV_DIR)/equiv_case_$$edit/net.v,$(EQUIV_DIR)/equiv_case_$$edit/work,clk,$(BUILD)/sfc_slice/hints,scan_out,$(SLICE_RTL)) || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "test-equiv: $$edit ended with exit $$status, not with a difference"; exit 1; fi; \
+	  echo "test-equiv: $$edit, difference found"; \
+	done
+	@mkdir -p $(EQUIV_DIR)/equiv_case_list
+	@status=0; \
+	UNDEFINED_LIST=tests/cases/equiv/undefined_short.txt \
+	  $(call prove,sfc_slice,$<,$(EQUIV_DIR)/equiv_case_list/work,clk,$(BUILD)/sfc_slice/hints,scan_out,$(SLICE_RTL)) \
+	  > $(EQUIV_DIR)/equiv_case_list/prove.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -qx 'x u_front.u_rowptr.drain_pointer' $(EQUIV_DIR)/equiv_case_list/prove.log; then \
+	  echo "test-equiv: an x missing from the list did not stop the proof, log in $(EQUIV_DIR)/equiv_case_list/prove.log"; exit 1; \
+	fi
+	@echo "test-equiv: x missing from the list, proof stopped"
 
 # ------------------------------------------------------------------
 # Sign-off
