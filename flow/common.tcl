@@ -74,6 +74,36 @@ proc read_corner_liberty {corner} {
   suppress_message STA 1212
 }
 
+# One scene a corner, each with its own cell, memory and block views.
+# views(CORNER) lists the Liberty files of hardened blocks, which are
+# read here.
+proc define_corner_scenes {corners {block_views {}}} {
+  global corner_tag lib_dir macro_names
+  array set views $block_views
+  foreach corner $corners {
+    read_corner_liberty $corner
+  }
+  foreach corner $corners {
+    set files {}
+    foreach lib [get_libs *] {
+      set file [get_property $lib filename]
+      if {[string match *_$corner_tag($corner)_nldm_* [file tail $file]]} {
+        lappend files $file
+      }
+    }
+    foreach name $macro_names {
+      lappend files $lib_dir/$name.lib
+    }
+    if {[info exists views($corner)]} {
+      foreach file $views($corner) {
+        read_liberty $file
+        lappend files $file
+      }
+    }
+    define_scene $corner -liberty $files
+  }
+}
+
 proc set_kit_rc {} {
   global kit_dir
   source $kit_dir/setRC.tcl
@@ -220,6 +250,44 @@ proc swap_scan_flops {scan_enable_net} {
     incr swapped
   }
   return $swapped
+}
+
+# Synthesis ties the test enable of the clock gates that it adds low.
+# Each such gate is joined to scan_en, so that its registers shift, and
+# a tie cell left with no load is removed.
+proc join_gate_test_enables {scan_enable_net} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable_net} {
+      continue
+    }
+    if {$net eq "NULL"} {
+      error "[$inst getName] has an open test enable"
+    }
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie [$iterm getInst]
+      }
+    }
+    if {$tie eq "" || ![string match TIELO* [[$tie getMaster] getName]]} {
+      error "[$inst getName] has its test enable on [$net getName], not on a tie cell"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable_net
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+    incr joined
+  }
+  return $joined
 }
 
 # Flops in a serpentine over bands of the given height, top down or

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# 9_gds.py  Slice GDS from the routed DEF and cell layouts
+# gds.py  GDS of one level from its routed DEF
 # ------------------------------------------------------------------
 import os
 import re
@@ -8,9 +8,9 @@ import sys
 import pya
 
 kit_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-def_file = "build/sfc_slice/final.def"
-gds_file = "build/sfc_slice/final.gds"
-top_name = "sfc_slice"
+top_name = os.environ["LEVEL"]
+def_file = f"build/{top_name}/final.def"
+gds_file = f"build/{top_name}/final.gds"
 
 lef_files = [
     os.path.join(kit_dir, "lef", "asap7_tech_1x_201209.lef"),
@@ -21,6 +21,12 @@ lef_files = [
     os.path.join(kit_dir, "lef", "fakeram7_64x256.lef"),
     os.path.join(kit_dir, "lef", "fakeregfile_32x46.lef"),
 ]
+# The top takes the routed slice, read after the cells, in place of
+# its abstract.
+block_lef_files = {"lovcen_sfc": ["build/sfc_slice/sfc_slice.lef"]}
+block_gds_files = {"lovcen_sfc": ["build/sfc_slice/final.gds"]}
+lef_files += block_lef_files.get(top_name, [])
+
 cell_gds_files = [
     os.path.join(kit_dir, "gds", "asap7sc7p5t_28_R_220121a.gds"),
     os.path.join(kit_dir, "gds", "asap7sc7p5t_28_L_220121a.gds"),
@@ -58,6 +64,23 @@ for cell in layout.each_cell():
 
 for path in cell_gds_files:
     layout.read(path)
+
+# A block's own vias take its name as a prefix, since the top's vias
+# may share their names with other sizes. Its copies of the kit's cells
+# are the same layouts as those read above, and replace them.
+kit_cell = re.compile(r"_ASAP7_75t_(R|L|SL)$|^fake(ram|regfile)")
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in block_gds_files.get(top_name, []):
+    block = pya.Layout()
+    block.read(path)
+    block_top = block.top_cell()
+    for cell in block.each_cell():
+        if cell.cell_index() != block_top.cell_index() and not kit_cell.search(cell.name):
+            cell.name = f"{block_top.name}_{cell.name}"
+    renamed = gds_file.replace(".gds", f"_{block_top.name}.gds")
+    block.write(renamed)
+    layout.read(renamed, block_options)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu

@@ -14,13 +14,14 @@ TOP_SDC       := constraints/lovcen_sfc.func.sdc
 # The slice views come from the routed database
 SLICE_ABSTRACT_SOURCE ?= $(SLICE_DIR)/8_route.odb
 
-.PHONY: slice-layout slice-route slice-abstract top-layout layout-pictures
+.PHONY: slice-layout slice-route slice-abstract top-layout top-route layout-pictures
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top test-check-floorplan
 
 slice-layout: $(SLICE_DIR)/5_gpl.odb
 slice-route: $(SLICE_DIR)/final.gds
 slice-abstract: $(SLICE_DIR)/sfc_slice.lef $(foreach corner,slow typical fast,$(SLICE_DIR)/sfc_slice_$(corner).lib)
 top-layout: $(TOP_DIR)/5_gpl.odb
+top-route: $(TOP_DIR)/final.gds
 
 # ------------------------------------------------------------------
 # Stage recipes
@@ -70,13 +71,18 @@ $(eval $(call layout_stage,$(SLICE_DIR),flow/slice,7_grt,$(SLICE_SETTINGS) $(SLI
 $(eval $(call layout_stage,$(SLICE_DIR),flow/slice,8_route,$(SLICE_SETTINGS) $(SLICE_DIR)/7_grt.odb $(SLICE_SDC),$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v))
 
 # GDS merge from the routed DEF, in KLayout with the platform's layer map
-$(SLICE_DIR)/sums/9_gds.sum: flow/slice/9_gds.py $(SLICE_DIR)/final.def FORCE
+# usage: $(call merge_gds,LEVEL)
+define merge_gds
+@mkdir -p build/$(1)/logs
+@echo "layout: flow/gds.py $(1)"
+@LEVEL=$(1) klayout -zz -r flow/gds.py > build/$(1)/logs/9_gds.log 2>&1 || { tail -30 build/$(1)/logs/9_gds.log; exit 1; }
+endef
+
+$(SLICE_DIR)/sums/9_gds.sum: flow/gds.py $(SLICE_DIR)/final.def FORCE
 	$(sum_inputs)
 
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/sums/9_gds.sum
-	@mkdir -p $(SLICE_DIR)/logs
-	@echo "layout: flow/slice/9_gds.py"
-	@klayout -zz -r flow/slice/9_gds.py > $(SLICE_DIR)/logs/9_gds.log 2>&1 || { tail -30 $(SLICE_DIR)/logs/9_gds.log; exit 1; }
+	$(call merge_gds,sfc_slice)
 
 # Abstract LEF
 $(SLICE_DIR)/sums/10_abstract.sum: flow/slice/10_abstract.tcl $(LAYOUT_COMMON) $(SLICE_ABSTRACT_SOURCE) FORCE
@@ -107,6 +113,18 @@ $(eval $(call layout_stage,$(TOP_DIR),flow/top,2_pins_macros,$(TOP_SETTINGS) $(T
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,3_pdn,$(TOP_SETTINGS) $(TOP_DIR)/2_pins_macros.odb))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,4_scan,$(TOP_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,5_gpl,$(TOP_SETTINGS) $(TOP_DIR)/4_scan.odb $(TOP_SDC) $(SLICE_DIR)/sfc_slice_slow.lib,$(TOP_DIR)/5_gpl.def $(TOP_DIR)/5_gpl.v))
+
+TOP_VIEWS := $(SLICE_DIR)/sfc_slice_slow.lib $(SLICE_DIR)/sfc_slice_fast.lib
+
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,6_cts,$(TOP_SETTINGS) $(TOP_DIR)/5_gpl.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,7_grt,$(TOP_SETTINGS) $(TOP_DIR)/6_cts.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_DIR)/7_grt.def))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,8_route,$(TOP_SETTINGS) $(TOP_DIR)/7_grt.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_DIR)/final.def $(TOP_DIR)/final.v))
+
+$(TOP_DIR)/sums/9_gds.sum: flow/gds.py $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_DIR)/sfc_slice.lef FORCE
+	$(sum_inputs)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/sums/9_gds.sum
+	$(call merge_gds,lovcen_sfc)
 
 # ------------------------------------------------------------------
 # Checks and pictures

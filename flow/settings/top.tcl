@@ -68,7 +68,7 @@ set tap_distance           25.000
 
 set place_density            0.60
 set signal_layers        M2-M7
-set clock_layers         M4-M7
+set clock_layers         M4-M6     ;# off M7, so no clock net crosses a slice
 
 # ------------------------------------------------------------------
 # Slice link, concentrator and band regions
@@ -94,3 +94,31 @@ set scan_band_height       10.800
 set sync_first_stage     *_sync.stage1*
 set link_scan_stages     u_link*.scan_*_stage*
 set link_scan_count        48   ;# in and out of each of the 24 chains through the slices
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+set cts_max_skew               60   ;# ps, against the slices' own insertion delay
+set cts_max_slew               60   ;# ps at the sinks, under the 80 ps clock limit
+set cts_wire_layer             M5
+set dont_use_cells           {SDF* ICG* DFF* *x1p*_ASAP7*}
+set port_buffer              BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+set repair_slew_margin         10   ;# percent
+set repair_cap_margin          10   ;# percent
+set setup_margin               10   ;# ps
+set hold_margin                10   ;# ps at FF
+set hold_buffer_percent        10   ;# of instances in each repair; the area share is checked apart
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+set route_bottom_layer         M2
+set route_top_layer            M7
+set route_layer_adjustment   0.25
+set filler_cells             {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                              DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                              FILLERxp5_ASAP7_75t_*}

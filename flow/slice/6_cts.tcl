@@ -12,21 +12,7 @@ read_db build/sfc_slice/5_gpl.odb
 
 # Both corners are repaired in one session, SS for setup and FF for
 # hold. ASAP7 has one set of RC values, so both take the same wires.
-read_corner_liberty slow
-read_corner_liberty fast
-foreach corner {slow fast} {
-  set files {}
-  foreach lib [get_libs *] {
-    set file [get_property $lib filename]
-    if {[string match *_$corner_tag($corner)_nldm_* [file tail $file]]} {
-      lappend files $file
-    }
-  }
-  foreach name $macro_names {
-    lappend files $lib_dir/$name.lib
-  }
-  define_scene $corner -liberty $files
-}
+define_corner_scenes {slow fast}
 
 read_constraints constraints/sfc_slice.func.sdc
 set_kit_rc

@@ -10,21 +10,7 @@ read_db build/sfc_slice/7_grt.odb
 # Corners
 # ------------------------------------------------------------------
 
-read_corner_liberty slow
-read_corner_liberty fast
-foreach corner {slow fast} {
-  set files {}
-  foreach lib [get_libs *] {
-    set file [get_property $lib filename]
-    if {[string match *_$corner_tag($corner)_nldm_* [file tail $file]]} {
-      lappend files $file
-    }
-  }
-  foreach name $macro_names {
-    lappend files $lib_dir/$name.lib
-  }
-  define_scene $corner -liberty $files
-}
+define_corner_scenes {slow fast}
 
 set ::clock_tree_built 1
 read_constraints constraints/sfc_slice.func.sdc

@@ -9,6 +9,7 @@ read_db build/lovcen_sfc/3_pdn.odb
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped [swap_scan_flops $scan_enable]
+puts "clock gates joined to scan_en: [join_gate_test_enables $scan_enable]"
 
 # ------------------------------------------------------------------
 # Link scan stages

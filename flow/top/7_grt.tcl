@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------
+# 7_grt.tcl  Top global route, repair and antennas
+# ------------------------------------------------------------------
+source flow/common.tcl
+source flow/settings/top.tcl
+
+read_db build/lovcen_sfc/6_cts.odb
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+define_corner_scenes {slow fast} [list \
+  slow build/sfc_slice/sfc_slice_slow.lib \
+  fast build/sfc_slice/sfc_slice_fast.lib]
+
+set ::clock_tree_built 1
+read_constraints constraints/lovcen_sfc.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_kit_rc
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+# The top channel carries more wires than its height was sized for (review
+# finding L1), so a route with overflow there is taken and its misses
+# are left to the detailed router and the reports.
+global_route -congestion_report_file build/lovcen_sfc/reports/7_congestion.rpt -verbose -allow_congestion
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# ------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+# Hold repair may stop at its buffer limit. The misses left then stand
+# in the reports below and in sign-off, and the flow goes on to routing.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "hold repair stopped: $message"
+}
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file build/lovcen_sfc/reports/7_congestion_repair.rpt
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules, so this is expected to
+# find nothing. It stays in place for a kit or a LEF that has them.
+check_antennas -report_file build/lovcen_sfc/reports/7_antenna.rpt
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+}
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+
+stage_done build/lovcen_sfc/7_grt.odb
+write_def build/lovcen_sfc/7_grt.def

@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------
+# 8_route.tcl  Top detailed route, fill and final views
+# ------------------------------------------------------------------
+source flow/common.tcl
+source flow/settings/top.tcl
+
+read_db build/lovcen_sfc/7_grt.odb
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+define_corner_scenes {slow fast} [list \
+  slow build/sfc_slice/sfc_slice_slow.lib \
+  fast build/sfc_slice/sfc_slice_fast.lib]
+
+set ::clock_tree_built 1
+read_constraints constraints/lovcen_sfc.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_kit_rc
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+# Fill goes in ahead of the router, so that the decap cells' metal is
+# routed around rather than added under finished wires.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc build/lovcen_sfc/reports/8_route_drc.rpt -verbose 1
+
+# ------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------
+
+# The DEF is written ahead of extraction, which drops the router's
+# patches from the database.
+stage_done build/lovcen_sfc/8_route.odb
+write_def build/lovcen_sfc/final.def
+write_verilog build/lovcen_sfc/final.v
+
+# ------------------------------------------------------------------
+# Reports on extracted wires
+# ------------------------------------------------------------------
+
+check_antennas -report_file build/lovcen_sfc/reports/8_antenna.rpt
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+report_design_area
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+}
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
