@@ -8,7 +8,7 @@
 
 # Sites of 0.054 um and rows of 0.270 um; core and die coincide
 set slice_sites              2488   ;# 134.352 um
-set slice_rows                765   ;# 206.550 um
+set slice_rows                722   ;# 194.940 um
 set slice_utilization        0.48
 
 # ------------------------------------------------------------------

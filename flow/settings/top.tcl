@@ -11,7 +11,7 @@ set die_width             865.728   ;# 16032 sites
 set die_height            541.080   ;# 2004 rows
 set channel_x              11.904   ;# column pitch on the 0.048 um M5 track grid
 set channel_y              11.880   ;# 44 rows, the band channel
-set top_channel            63.990   ;# 237 rows along the top edge
+set top_channel            75.600   ;# 280 rows along the top edge
 set slice_keepout           1.080   ;# rows cut around every slice
 set notch_row_margin        1.080   ;# rows above the notch that end at its left edge
 
@@ -58,6 +58,7 @@ set m7_strap_offset         4.800
 set mesh_strap_width        1.600
 set bump_pitch             50.000   ;# per supply, VDD and VSS bumps interleaved
 set bump_offset            12.500
+set bump_pad_length        16.000   ;# pad footprint along the M9 strap
 set m6_m7_cut_pitch         0.078
 set m8_m9_cut_pitch         0.114
 set tap_distance           25.000

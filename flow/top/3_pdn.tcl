@@ -58,6 +58,67 @@ add_pdn_connect -grid slice_grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
+# ------------------------------------------------------------------
+# Bump pins
+# ------------------------------------------------------------------
+
+# The package feeds each net at its bumps, which sit on the crossings of
+# the net's own M8 and M9 straps. Every crossing gets an M9 pin as long
+# as the bump pad along the strap, and the pins that pdngen left at the
+# die's edge go, so that the drop is judged from the bumps alone.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set m9_layer [$tech findLayer M9]
+set m8_layer [$tech findLayer M8]
+set pad_half [expr {round($bump_pad_length * $dbu / 2)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rows {}
+  set columns {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[$box getTechLayer] eq $m8_layer} {
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[$box getTechLayer] eq $m9_layer} {
+        lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+  set bterm [lindex [$net getBTerms] 0]
+
+  set bumps 0
+  foreach column $columns {
+    lassign $column cx1 cy1 cx2 cy2
+    foreach row $rows {
+      lassign $row rx1 ry1 rx2 ry2
+      if {$rx1 > $cx1 || $rx2 < $cx2 || $cy1 > $ry1 || $cy2 < $ry2} {
+        continue
+      }
+      set centre [expr {($ry1 + $ry2) / 2}]
+      set y1 [expr {max($cy1, $centre - $pad_half)}]
+      set y2 [expr {min($cy2, $centre + $pad_half)}]
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m9_layer $cx1 $y1 $cx2 $y2
+      $bpin setPlacementStatus FIRM
+      incr bumps
+    }
+  }
+  puts "$net_name bumps: $bumps"
+  if {$bumps == 0} {
+    error "$net_name has no bump on its M8 and M9 straps"
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
