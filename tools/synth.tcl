@@ -41,8 +41,8 @@ foreach memory {fakeram7_256x32 fakeram7_64x256 fakeregfile_32x46} {
 # layout swaps each DFFHQN for an SDFH. DFFHQx4 and DFFLQx4 have Q only,
 # the negative-edge and latch cells have no use here, and the scan and
 # larger clock gate cells are placed by the layout alone.
-# DFFASRHQNx1 stays usable for the reset synchronizer, which keeps its
-# asynchronous clear and stays off the chains.
+# DFFASRHQNx1 stays usable, though no register of the RTL has an
+# asynchronous clear.
 set_dont_use {
   DFFHQx4_* DFFLQx4_* DFFLQN*
   DHL* DLL*
