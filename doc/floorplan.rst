@@ -256,5 +256,4 @@ lower slice's pin across its upper neighbour, and the 400 and 450 ps
 port budgets were missed by up to 360 ps.
 
 A chain must hold at most 4,000 flops and must not end on a
-synchronizer's first stage. The reset synchronizer's two flops keep
-their asynchronous clear and stay off the chains.
+synchronizer's first stage.

@@ -29,7 +29,7 @@ The clock, reset and test ports are listed below.
 Port           Dir Width Function
 ============== === ===== =============================================
 clk            in  1     Core clock, 1.0 GHz
-rst_n          in  1     Core reset, active low, asynchronous assertion
+rst_n          in  1     Core reset, active low, asynchronous to clk
 hclk           in  1     AHB-Lite clock, 400 MHz, asynchronous to clk
 hresetn        in  1     AHB-Lite reset, active low, synchronous to hclk
 scan_en        in  1     Scan shift enable
@@ -372,13 +372,15 @@ responses and credits in flight are lost.
 
 The ports' behaviour is listed below by ``clk`` edge. After ``rst_n``
 falls, edge 1 is the next rising edge. The outputs hold the values of
-the second column after edge 2, and inputs are ignored at edge 2 and
-later, so a beat sent or a request taken at edge 1 or 2 belongs to the
+the second column after edge 4, and inputs are ignored at edge 4 and
+later, so a beat sent or a request taken at edges 1 to 4 belongs to the
 traffic that the reset drops. After ``rst_n`` rises, edge 1 is the first
 rising edge at which ``rst_n`` is taken high, which can be one edge
 later when ``rst_n`` rises within a setup time of an edge. These counts
-hold for a reset of any length. For a pulse that spans a single edge,
-edge 1 after the rise is edge 2 after the fall.
+hold for a reset of any length that spans a rising edge, and ``rst_n``
+must be low across at least one rising edge to be seen. For a pulse
+that spans a single edge, edge 1 after the rise is edge 2 after the
+fall.
 
 ================= ==================== =======================================
 Port              In reset             After ``rst_n`` rises
@@ -396,7 +398,7 @@ cwr_rsp_valid     Ignored              Taken when high at edge 8 or later,
 ================= ==================== =======================================
 
 The AHB side sees the core enter reset, and sets STATUS bit 2, at the
-second ``hclk`` rising edge after ``clk`` edge 1, or the third where its
+second ``hclk`` rising edge after ``clk`` edge 3, or the third where its
 synchronizer resolves late. A doorbell accepted before then may be
 dropped or run, and that order is free. After ``rst_n`` rises, STATUS
 bit 2 clears at the second ``hclk`` rising edge after ``clk`` edge 7, or

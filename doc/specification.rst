@@ -475,11 +475,12 @@ the job table's sums, have no reset. ``hresetn`` is released on an
 ``hclk`` edge by the system, so it is a synchronous input that resets
 the AHB side directly.
 
-``rst_n`` passes a synchronizer with asynchronous assertion and
-synchronous release, which ``test_mode`` bypasses, and then the reset
-pipeline (``u_reset_pipe``). The pipeline sets all its stages at the
-first edge after the synchronizer asserts and releases them one level a
-cycle. Its copies 0 to 7 go to the slice links, and a slice takes its
+``rst_n`` passes a two-stage synchronizer, which ``test_mode`` bypasses,
+and then the reset pipeline (``u_reset_pipe``). Both edges of ``rst_n``
+are sampled, because every register behind the synchronizer takes its
+reset synchronously, so ``rst_n`` must be low across at least one rising
+``clk`` edge. The pipeline sets all its stages at the first edge after
+the synchronizer asserts and releases them one level a cycle. Its copies 0 to 7 go to the slice links, and a slice takes its
 reset through two more registers, the link's and its own input stage.
 Copies 8 to 19 go to the top's units and to the core status
 synchronizer, and are released two cycles after the links' copies. The
@@ -492,8 +493,7 @@ hold their reset.
 The release order is listed below. Edge 1 is the first rising ``clk``
 edge at which the synchronizer takes ``rst_n`` high, and each register
 named is low after the edge given. In function mode the counts hold
-for a reset of any length, down to a pulse inside one cycle, because the
-synchronizer holds its output for at least two edges.
+for a reset of any length that spans a rising edge.
 
 ==== ==========================================================
 Edge Released after this edge
@@ -507,9 +507,9 @@ Edge Released after this edge
 ==== ==========================================================
 
 The units and the slices run from edge 8 on. On assertion, with edge 1
-the first rising edge after ``rst_n`` falls, every copy is set after edge
-1, the units and the slices' reset pins after edge 2, and the slices'
-logic after edge 3. The interface document gives what the ports show at
+the first rising edge after ``rst_n`` falls, the synchronizer asserts
+after edge 2, every copy is set after edge 3, the units and the slices'
+reset pins after edge 4, and the slices' logic after edge 5. The interface document gives what the ports show at
 these edges.
 
 Each half of each FIFO is reset by its own domain's reset and by the

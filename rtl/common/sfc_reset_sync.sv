@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// sfc_reset_sync.sv  Reset synchronizer, asynchronous assertion
+// sfc_reset_sync.sv  Two-stage core reset synchronizer
 // ------------------------------------------------------------------
 module sfc_reset_sync (
   input  logic clk,
@@ -11,15 +11,13 @@ module sfc_reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  // These two flops keep an asynchronous clear and stay off the scan chains.
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  // Every register behind this one takes its reset synchronously, so
+  // rst_n is sampled like any other foreign input, on both edges of the
+  // pulse. An asynchronous clear here would reach those registers
+  // unsynchronized as the reset is asserted.
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_n_in;
+    stage2_n <= stage1_n;
   end
 
   // test mode takes the pin directly
