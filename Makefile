@@ -122,12 +122,23 @@ early-top: $(BUILD)/lovcen_sfc/synth.v slice-abstract
 	$(SIGNOFF) signoff/lovcen_sfc.toml --early $<
 
 # One whole run at a time, the slice first, and the top even when the
-# slice fails, so that every failure shows.
+# slice fails, then the project's own checks, so that every failure
+# shows.
 signoff: $(SLICE_FINAL_GDS) $(TOP_FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) signoff/sfc_slice.toml || status=1; \
 	$(SIGNOFF) signoff/lovcen_sfc.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# The project's own checks of the routed levels: scan shift and
+# four-state simulations of the netlists, flat timing across the
+# hierarchy, and the targets that sign-off does not measure.
+.PHONY: own-checks test-checks
+own-checks: netlist-sims flat-timing check-targets-slice check-targets-top
+
+# Each of the project's own checks on its bad inputs, where it must fail.
+test-checks: test-check-floorplan test-equiv test-netlist-sims test-check-targets test-flat-timing
 
 signoff-slice: $(SLICE_FINAL_GDS)
 	$(SIGNOFF) signoff/sfc_slice.toml
