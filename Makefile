@@ -93,11 +93,11 @@ test-equiv: $(SLICE_PLACED_NETLIST) $(BUILD)/sfc_slice/synth.v
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-# Checks of the bench in CI. Coverage joins once the RTL is frozen.
+# Checks of the bench in CI, coverage among them since the RTL freeze.
 # Mutants run at the top alone, whose draw takes in the slice's modules
 # too, to keep CI near its 20 minutes.
-BENCH_CHECKS     = lock,design,bench
-TOP_BENCH_CHECKS = lock,design,bench,mutants
+BENCH_CHECKS     = lock,design,bench,coverage
+TOP_BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 SIGNOFF = signoff run -j $(THREADS)
 

@@ -132,14 +132,14 @@ L1   medium   The top channel was sized for a    Recount and resize the channel 
               149-bit broadcast; point to point  before the outline is frozen       (not yet run)
               commands make 2,052 wires, which
               need about 76 um
-L2   high     A short core reset lets a slice's  The units' reset copies release    Open: no run yet
-              last push cross its link into a    two cycles after the links', with
-              top already out of reset           the slices' logic, so a slice's
-                                                 last outputs meet units held in
+L2   high     A short core reset lets a slice's  The units' reset copies release    Run core_reset: a one-edge
+              last push cross its link into a    two cycles after the links', with  reset with every port busy,
+              top already out of reset           the slices' logic, so a slice's    no stale read, beat, write or
+                                                 last outputs meet units held in    completion after it
                                                  reset
-L3   high     Ports open before the slices       Ports, queues and the AHB side's   Open: run core_reset checks
-              behind them leave reset            core status leave reset with the   only the first cycles
-                                                 slices' logic, and doorbells are
+L3   high     Ports open before the slices       Ports, queues and the AHB side's   Run core_reset: every port
+              behind them leave reset            core status leave reset with the   judged by edge, a tile request
+                                                 slices' logic, and doorbells are   taken exactly at edge 9
                                                  refused until the depths are
                                                  resent
 L4   medium   Index and value words alternate,   Gather a whole line per stream     Open: no compress throughput

@@ -273,7 +273,8 @@ package sfc_model_pkg;
     end
   endfunction
 
-  // Expected dense strips and malformed counts of an expand job
+  // Expected dense strips and malformed counts of an expand job. A slice
+  // counts at most 65,535 malformed entries a strip.
   function automatic void expand_job(sfc_image image, sfc_job job);
     job.dense        = new[job.strips * job.rows()];
     job.strip_errors = new[job.strips];
@@ -285,7 +286,7 @@ package sfc_model_pkg;
       end else begin
         expand_csr_strip(image, job, strip);
       end
-      job.errors += job.strip_errors[strip];
+      job.errors += job.strip_errors[strip] > 65535 ? 65535 : job.strip_errors[strip];
     end
   endfunction
 

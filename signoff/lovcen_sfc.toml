@@ -63,6 +63,19 @@ names  = ["haddr[0]", "haddr[1]", "haddr[12]", "haddr[13]", "haddr[14]",
 reason = "the register map decodes haddr[11:2] alone, every transfer is a single word, and hburst, hprot and the SEQ type of htrans carry nothing for it"
 
 # ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+[[coverage.exclude]]
+module = "sfc_scatter"
+text   = ["beat.kind == BEAT_MARKER"]
+reason = "no unit of the slice makes a marker beat, since the order check sends lane and block beats and the dense front sends dense beats, so the marker arm is out of reach of the ports"
+
+[[coverage.exclude]]
+module = "sfc_ahb_regs"
+text   = ["in_flight[4] ? 4'hF"]
+reason = "the descriptor queue (4), the dispatcher's held job (1), the job table (4) and the completion queue (4) hold at most 13 jobs, so the count of jobs in flight never reaches 16 and its saturation at 15 is out of reach of the ports"
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
 [[crossing]]
@@ -101,8 +114,7 @@ reason = "queue words, read only below the synchronized write pointer"
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
+# The memories lie inside the slice, whose own sign-off run gives its
+# power.
 [power]
 mode = "func"
-macro_mw.fakeram7_64x256   = 2.0
-macro_mw.fakeram7_256x32   = 0.5
-macro_mw.fakeregfile_32x46 = 0.3

@@ -64,5 +64,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location during placement"
 
+# ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+[[coverage.exclude]]
+module = "sfc_scatter"
+text   = ["beat.kind == BEAT_MARKER"]
+reason = "no unit of the slice makes a marker beat, since the order check sends lane and block beats and the dense front sends dense beats, so the marker arm is out of reach of the ports"
+
 [power]
 mode = "func"

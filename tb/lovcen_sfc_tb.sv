@@ -210,7 +210,8 @@ module lovcen_sfc_tb;
     hcycle <= hcycle + 1;
   end
 
-  assign rst_n = core_reset_n;
+  assign rst_n     = core_reset_n;
+  assign test_mode = tester_mode;
 
   always @(posedge hclk) begin
     irq_level    <= irq;
@@ -218,8 +219,7 @@ module lovcen_sfc_tb;
   end
 
   initial begin
-    scan_en   = 1'b0;
-    test_mode = 1'b0;
+    scan_en = 1'b0;
   end
 
   // ------------------------------------------------------------------

@@ -26,11 +26,10 @@ module sfc_cwr_memory (
     int           due;
   } write_t;
 
-  write_t pending [$];
-  int reset_cycles;
-  int release_cycles;
-  int last_due;
-  bit held;
+  write_t       pending [$];
+  reset_edges   edges;
+  int           last_due;
+  bit           held;
   logic [25:0]  held_addr;
   logic [511:0] held_data;
   logic [63:0]  held_strb;
@@ -40,33 +39,26 @@ module sfc_cwr_memory (
     cwr_ready      = 1'b0;
     cwr_rsp_valid  = 1'b0;
     cwr_rsp_err    = 1'b0;
-    reset_cycles   = 0;
-    release_cycles = 0;
+    edges          = new;
     last_due       = 0;
     held           = 0;
   end
 
   always @(posedge clk) begin : target
-    if (!rst_n) begin
+    // closed port
+    edges.step(rst_n);
+    if (edges.closed(REQUEST_EDGE) && cwr_valid !== 1'b0) begin
+      fail($sformatf("cwr_valid is %b %s", cwr_valid, edges.phase()));
+    end
+
+    if (edges.in_reset()) begin
       // in reset, responses in flight are lost
-      reset_cycles++;
-      release_cycles = 0;
       pending.delete();
       held = 0;
-      if (reset_cycles > reset_grace() && cwr_valid !== 1'b0) begin
-        fail($sformatf("cwr_valid is %b in core reset", cwr_valid));
-      end
-      cwr_rsp_valid <= 1'b0;
+      cwr_rsp_valid <= cwr_stray_response;
       cwr_rsp_err   <= 1'b0;
       cwr_ready     <= $urandom_range(0, 99) < cwr_ready_percent;
     end else begin
-      reset_cycles = 0;
-      release_cycles++;
-
-      if (release_cycles <= RELEASE_GUARD && cwr_valid !== 1'b0) begin
-        fail($sformatf("cwr_valid %0d cycles after rst_n rose", release_cycles));
-      end
-
       // write
       if (cwr_valid === 1'b1 && cwr_ready) begin
         write_t item;
@@ -82,6 +74,9 @@ module sfc_cwr_memory (
         pending.push_back(item);
         cwr_writes++;
         cwr_peak_pending = pending.size() > cwr_peak_pending ? pending.size() : cwr_peak_pending;
+        if ($countones(cwr_strb) > 16) begin
+          cwr_joined_writes++;
+        end
       end else if (cwr_valid !== 1'b0 && cwr_valid !== 1'b1) begin
         fail($sformatf("cwr_valid is %b", cwr_valid));
       end
@@ -108,6 +103,9 @@ module sfc_cwr_memory (
         if (item.job >= 0) begin
           jobs[item.job].writes_outstanding--;
         end
+      end else if (cwr_stray_response && edges.since_rise < RESPONSE_EDGE - 1) begin
+        cwr_rsp_valid <= 1'b1;
+        cwr_rsp_err   <= 1'b0;
       end else begin
         cwr_rsp_valid <= 1'b0;
         cwr_rsp_err   <= 1'b0;

@@ -23,26 +23,26 @@ module sfc_noc_model (
     int        due;
   } request_t;
 
-  request_t pending [$];
-  int  reset_cycles;
-  int  release_cycles;
-  int  last_due;
-  bit  burst;
-  bit  stray;
-  bit  held;
+  request_t    pending [$];
+  reset_edges  edges;
+  int          last_due;
+  bit          requested;
+  bit          burst;
+  bit          stray;
+  bit          held;
   logic [25:0] held_addr;
 
   initial begin
-    req_ready      = 1'b0;
-    rsp_valid      = 1'b0;
-    rsp_data       = '0;
-    rsp_err        = 1'b0;
-    reset_cycles   = 0;
-    release_cycles = 0;
-    last_due       = 0;
-    burst          = 0;
-    stray          = 0;
-    held           = 0;
+    req_ready  = 1'b0;
+    rsp_valid  = 1'b0;
+    rsp_data   = '0;
+    rsp_err    = 1'b0;
+    edges      = new;
+    last_due   = 0;
+    requested  = 0;
+    burst      = 0;
+    stray      = 0;
+    held       = 0;
   end
 
   function automatic logic [511:0] junk();
@@ -59,41 +59,38 @@ module sfc_noc_model (
     n     = port;
     taken = 0;
 
-    // A stray response tests that the port refuses transfers in reset.
-    if (stray && rsp_valid && rsp_ready !== 1'b0) begin
-      fail($sformatf("NoC port %0d accepted a response %0d cycles after rst_n rose", n, release_cycles));
+    // closed port, rsp_ready until the port's first request after a reset
+    edges.step(rst_n);
+    if (edges.since_rise == 0) begin
+      requested = 0;
+    end
+    if (edges.closed(REQUEST_EDGE) && req_valid !== 1'b0) begin
+      fail($sformatf("NoC port %0d req_valid is %b %s", n, req_valid, edges.phase()));
+    end
+    requested |= edges.since_rise > 0 && req_valid === 1'b1;
+    if (edges.past_grace() && !requested && rsp_ready !== 1'b0) begin
+      fail($sformatf("NoC port %0d rsp_ready is %b %s, before its first request, with rsp_valid %b", n, rsp_ready,
+                     edges.phase(), rsp_valid));
     end
 
-    if (!rst_n) begin
+    if (edges.in_reset()) begin
       // in reset, responses in flight are lost
-      reset_cycles++;
-      release_cycles = 0;
       pending.delete();
       burst = 0;
       held  = 0;
-      if (reset_cycles > reset_grace() && req_valid !== 1'b0) begin
-        fail($sformatf("NoC port %0d req_valid is %b in core reset", n, req_valid));
-      end
-      if (reset_cycles > reset_grace() && rsp_ready !== 1'b0) begin
-        fail($sformatf("NoC port %0d rsp_ready is %b in core reset", n, rsp_ready));
-      end
       stray     = noc_stray_response[n];
       rsp_valid <= noc_stray_response[n];
       rsp_data  <= junk();
       rsp_err   <= 1'b0;
       req_ready <= $urandom_range(0, 99) < noc_ready_percent[n];
     end else begin
-      reset_cycles = 0;
-      release_cycles++;
-
-      if (release_cycles <= RELEASE_GUARD && req_valid !== 1'b0) begin
-        fail($sformatf("NoC port %0d req_valid %0d cycles after rst_n rose", n, release_cycles));
-      end
-
       // request
       if (req_valid === 1'b1 && req_ready) begin
         request_t item;
         int latency;
+        if (!read_expected(req_addr)) begin
+          fail($sformatf("NoC port %0d read of beat %h, which no queued or running job reads", n, req_addr));
+        end
         latency     = $urandom_range(noc_latency_min[n], noc_latency_max[n]);
         item.beat   = req_addr;
         item.issued = cycle;
@@ -122,7 +119,7 @@ module sfc_noc_model (
         end
       end
 
-      if (stray && release_cycles < RELEASE_GUARD) begin
+      if (stray && edges.since_rise < REQUEST_EDGE) begin
         rsp_valid <= 1'b1;
       end else if (rsp_valid && !stray && !taken) begin
         rsp_valid <= 1'b1;

@@ -33,19 +33,27 @@ package sfc_tb_pkg;
   localparam bit [31:0] ID_VALUE      = 32'h5FC0_0100;
   localparam int        DEFAULT_DEPTH = 32;
 
-  // Cycles that the core reset takes to reach the ports after rst_n falls.
-  // The interface allows two. One more is given because the mutation
-  // netlist applies the synchronizer's asynchronous clear only at the next
-  // clk edge, and its unmutated runs must pass.
-  localparam int RESET_GRACE = 3;
+  // Edges after rst_n falls, the first being 1, at which a port may still
+  // complete a transfer that the reset then drops. The port models hold
+  // their own reset over these edges, also where rst_n has already risen.
+  localparam int RESET_GRACE = 4;
 
-  // At power-up rst_n is low from the start, with no falling edge to clear
-  // the synchronizer, so the ports are only judged once the reset has had
-  // time to pass its pipeline from the first clock edge.
+  // At power-up rst_n is low from the start, and the ports are only judged
+  // once the reset has had time to pass the synchronizer and pipeline from
+  // the first clock edge.
   localparam int POWER_UP_GRACE = 12;
 
-  // Cycles after rst_n rises in which no port may accept a transfer
-  localparam int RELEASE_GUARD = 3;
+  // Edges after rst_n rises, the first being the first edge that takes it
+  // high. A tile request is first taken at edge 9, and write responses and
+  // credit returns count from edge 8. Doorbells are refused until STATUS
+  // bit 2 clears, well after edge 9, so every valid stays low until then
+  // as well.
+  localparam int REQUEST_EDGE  = 9;
+  localparam int RESPONSE_EDGE = 8;
+
+  // Shortest core reset, one edge that takes rst_n low, unless
+  // +short_reset gives another
+  localparam int SHORT_RESET_CYCLES = 1;
 
   // ------------------------------------------------------------------
   // Run state and reporting
@@ -77,6 +85,7 @@ package sfc_tb_pkg;
   int   hcycle       = 0;
   real  clock_period = 1.0;
   logic core_reset_n  = 1'b0;
+  logic tester_mode   = 1'b0;
   bit   core_released = 1'b0;
   bit   ahb_in_reset  = 1'b1;
   logic irq_level     = 1'b0;
@@ -84,6 +93,50 @@ package sfc_tb_pkg;
   function automatic int reset_grace();
     return core_released ? RESET_GRACE : POWER_UP_GRACE;
   endfunction
+
+  // Each port model counts clk edges around a core reset, since_fall from
+  // 1 at the first edge that samples rst_n low, and since_rise from 1 at
+  // the first that samples it high again (0 while rst_n is low).
+  class reset_edges;
+    int since_fall;
+    int since_rise;
+
+    function new();
+      since_fall = 0;
+      since_rise = 0;
+    endfunction
+
+    function void step(logic rst_n);
+      if (rst_n !== 1'b1) begin
+        since_fall = (since_fall == 0 || since_rise != 0) ? 1 : since_fall + 1;
+        since_rise = 0;
+      end else begin
+        since_fall++;
+        since_rise++;
+      end
+    endfunction
+
+    function bit past_grace();
+      return since_fall > reset_grace();
+    endfunction
+
+    function bit in_reset();
+      return since_rise == 0 || !past_grace();
+    endfunction
+
+    // A port is closed from the end of the grace after rst_n falls until
+    // its open edge after rst_n rises.
+    function bit closed(int open_edge);
+      return past_grace() && since_rise < open_edge;
+    endfunction
+
+    function string phase();
+      if (since_rise == 0) begin
+        return $sformatf("at edge %0d after rst_n fell", since_fall);
+      end
+      return $sformatf("at edge %0d after rst_n rose", since_rise);
+    endfunction
+  endclass
 
   localparam int AHB_TRANSFER    = 0;
   localparam int AHB_RESET_READ  = 1;
@@ -201,6 +254,7 @@ package sfc_tb_pkg;
   int noc_gap_percent    [2];
   int noc_burst_delay    [2];
   bit noc_stray_response [2];
+  bit cwr_stray_response = 0;
   int noc_requests       [2];
   int noc_back_to_back   [2];
   int noc_error_beats    [bit [25:0]];
@@ -225,6 +279,7 @@ package sfc_tb_pkg;
   int cwr_writes        = 0;
   int cwr_responses     = 0;
   int cwr_peak_pending  = 0;
+  int cwr_joined_writes = 0;
 
   // ------------------------------------------------------------------
   // Stimulus
@@ -521,6 +576,35 @@ package sfc_tb_pkg;
     if (job.op != OP_COMPRESS) begin
       tile_bands_allowed[job.port] += job.band_count();
     end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // NoC read checks
+  // ------------------------------------------------------------------
+  function automatic bit in_range(bit [31:0] address, bit [31:0] base, longint bytes);
+    return address >= base && longint'(address) < longint'(base) + bytes;
+  endfunction
+
+  // A read must fall in the arrays of a job that is queued or running, so
+  // that a request left over from before a core reset is seen.
+  function automatic bit read_expected(bit [25:0] beat);
+    bit [31:0] address;
+    address = {beat, 6'd0};
+    foreach (jobs[j]) begin
+      if (!jobs[j].submitted || jobs[j].dropped) begin
+        continue;
+      end
+      if (jobs[j].op == OP_COMPRESS) begin
+        if (in_range(address, jobs[j].dense_base, longint'(jobs[j].dense_pitch) * jobs[j].rows())) begin
+          return 1;
+        end
+      end else if (in_range(address, jobs[j].rowptr_base, longint'(jobs[j].rowptr_stride) * jobs[j].strips) ||
+                   in_range(address, jobs[j].index_base, longint'(jobs[j].index_stride) * jobs[j].strips) ||
+                   in_range(address, jobs[j].value_base, longint'(jobs[j].value_stride) * jobs[j].strips)) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // ------------------------------------------------------------------

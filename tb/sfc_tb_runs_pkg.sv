@@ -925,6 +925,13 @@ package sfc_tb_runs_pkg;
       submit(compress_job_random(5, 1, 50));
       wait_done(60000);
 
+      // A matrix of signed zeros gives row pointers alone, whose words
+      // follow each other closely enough to share writes.
+      cwr_joined_writes = 0;
+      submit(compress_job_random(2, 2, 0));
+      wait_done(20000);
+      $display("INFO %0d writes of the zero matrix carried more than one word", cwr_joined_writes);
+
       // The write port stalls once the job has started, and then every
       // response comes 80 cycles or more after its write. The job must
       // not complete before the last response.
@@ -1114,9 +1121,34 @@ package sfc_tb_runs_pkg;
 
     task test_malformed();
       tb_job job;
+      tb_job saturated;
       sfc_arrays arrays [$];
 
       start_up();
+
+      // Every row of strip 0 repeats one column 4,100 times, so the strip
+      // counts more malformed entries than a slice holds, and DONE_ERRORS
+      // shows the saturated count.
+      begin
+        sfc_arrays strip;
+        saturated = new_job(OP_EXPAND_CSR, 3, 2, 1, 0);
+        strip     = new;
+        strip.rowptr.push_back(0);
+        for (int r = 0; r < 16; r++) begin
+          int columns [$];
+          for (int i = 0; i < 4100; i++) begin
+            columns.push_back(3 * r);
+          end
+          csr_add_row(strip, 0, columns);
+        end
+        arrays = {strip, csr_random(1, 16, 10, 0)};
+        place_arrays(saturated, arrays);
+        submit(saturated);
+        if (saturated.strip_errors[0] <= 65535 || saturated.errors != 65535) begin
+          fail($sformatf("saturating strip counts %0d malformed entries, job %0d", saturated.strip_errors[0],
+                         saturated.errors));
+        end
+      end
 
       job    = new_job(OP_EXPAND_CSR, 0, 2, 2, 0);
       arrays = {malformed_rows_low(0), malformed_rows_high(1)};
@@ -1426,17 +1458,42 @@ package sfc_tb_runs_pkg;
     endtask
 
     // ------------------------------------------------------------------
-    // Run core_reset: rst_n alone in mid-traffic
+    // Run core_reset: rst_n alone in mid-traffic, long and short
     // ------------------------------------------------------------------
+    // From the reset on, each engine offers a tile request, which its port
+    // must take at REQUEST_EDGE, and the NoC and write targets offer
+    // responses that no request or write asked for, which must be ignored.
+    task offer_in_reset(bit on);
+      for (int k = 0; k < 4; k++) begin
+        tile_request_in_reset[k] = on;
+      end
+      noc_stray_response[0] = on;
+      noc_stray_response[1] = on;
+      cwr_stray_response    = on;
+    endtask
+
+    task core_reset_recovered(int completed);
+      wait_core_ready(2000);
+      reg_expect(REG_DONE_COUNT, completed);
+      reg_expect(REG_DONE_JOB, 0);
+      reg_expect(REG_IRQ_STATUS, 32'h4, 32'h6);
+      expect_irq(1'b1, "with core reset seen");
+      reg_write(REG_IRQ_STATUS, 32'h4);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h6);
+      expect_irq(1'b0, "after core reset seen was cleared");
+    endtask
+
     task test_core_reset();
       tb_job first;
       tb_job second;
       tb_job squeeze;
       tb_job early;
+      tb_job busy [$];
       bit [31:0] status;
       bit accepted;
       int start;
       int completed;
+      int short_cycles;
 
       start_up();
 
@@ -1461,12 +1518,12 @@ package sfc_tb_runs_pkg;
       wait_started(squeeze);
       wait_cycles(150);
 
-      // reset between clock edges
+      // long reset, between clock edges
       monitor_pause();
       #0.41;
       core_reset_n = 1'b0;
       core_reset_flush();
-      tile_request_in_reset[2] = 1;
+      offer_in_reset(1);
       start = cycle;
       do begin
         reg_read(REG_STATUS, status);
@@ -1481,20 +1538,22 @@ package sfc_tb_runs_pkg;
       tile_drain_percent[3]    = 15;
       tile_credit_delay_max[3] = 20;
       reg_expect(REG_CREDIT_DEPTH0 + 12, 5);
-      wait_cycles(60);
 
-      // A NoC response and a tile request are offered from the last cycle
-      // of reset on, and must not be taken before the core is out of reset.
-      @(cycle);
-      noc_stray_response[0] = 1;
-      noc_stray_response[1] = 1;
+      // A tester may raise test_mode while rst_n is low, which takes the
+      // reset past its synchronizer. The core must stay in reset.
+      wait_cycles(20);
+      #0.3;
+      tester_mode = 1'b1;
+      wait_cycles(20);
+      #0.3;
+      tester_mode = 1'b0;
+      wait_cycles(20);
+
       @(cycle);
       #0.23;
       core_reset_n = 1'b1;
-      repeat (RELEASE_GUARD + 1) @(cycle);
-      noc_stray_response[0]    = 0;
-      noc_stray_response[1]    = 0;
-      tile_request_in_reset[2] = 0;
+      repeat (REQUEST_EDGE + 1) @(cycle);
+      offer_in_reset(0);
 
       // A doorbell while the resend is pending is refused, unless the
       // resend ends between the read of STATUS and the doorbell.
@@ -1525,13 +1584,7 @@ package sfc_tb_runs_pkg;
       end
       reg_expect(REG_CREDIT_DEPTH0 + 8, 6);
       reg_expect(REG_CREDIT_DEPTH0 + 12, 5);
-      reg_expect(REG_DONE_COUNT, completed);
-      reg_expect(REG_DONE_JOB, 0);
-      reg_expect(REG_IRQ_STATUS, 32'h4, 32'h6);
-      expect_irq(1'b1, "with core reset seen");
-      reg_write(REG_IRQ_STATUS, 32'h4);
-      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h6);
-      expect_irq(1'b0, "after core reset seen was cleared");
+      core_reset_recovered(completed);
       monitor_on = 1;
 
       // the depths set before and during the reset hold
@@ -1541,11 +1594,71 @@ package sfc_tb_runs_pkg;
       submit(csr_job(3, 2, 3, 20));
       submit(compress_job_random(2, 1, 30));
       submit(csr_job(0, 2, 2, 20));
+      if (early == null || !accepted) begin
+        submit(csr_job(1, 2, 1, 20));
+      end
       wait_done(60000);
       if (tile_peak_occupancy[2] != 6 || tile_peak_occupancy[3] != 5) begin
         fail($sformatf("ports 2 and 3 used %0d and %0d credits, expected 6 and 5",
                        tile_peak_occupancy[2], tile_peak_occupancy[3]));
       end
+      check_idle();
+
+      // Short reset with every port busy. An expand job holds both slices
+      // of its pair, so the compress job takes the pair of port 0, and the
+      // expand job of port 0 waits behind it with its requests held. Port
+      // 1 gets a slow engine too, so that its job outlasts the compress
+      // job's first writes.
+      tile_drain_percent[1]    = 15;
+      tile_credit_delay_max[1] = 20;
+      for (int k = 1; k < 4; k++) begin
+        busy.push_back(csr_job(k, 2, 4, 20));
+        submit(busy[k - 1]);
+      end
+      foreach (busy[i]) begin
+        wait_started(busy[i]);
+      end
+      squeeze = compress_job_random(2, 3, 40);
+      submit(squeeze);
+      submit(csr_job(0, 2, 2, 20));
+      wait_started(squeeze);
+      wait_cycles($urandom_range(10, 40));
+      foreach (busy[i]) begin
+        if (busy[i].data_complete()) begin
+          fail($sformatf("tile port %0d finished its job before the short reset", busy[i].port));
+        end
+      end
+      if (squeeze.data_complete()) begin
+        fail("the compress job finished before the short reset");
+      end
+
+      short_cycles = SHORT_RESET_CYCLES;
+      void'($value$plusargs("short_reset=%d", short_cycles));
+      monitor_pause();
+      completed = done_count_seen;
+      @(cycle);
+      #0.41;
+      core_reset_n = 1'b0;
+      core_reset_flush();
+      offer_in_reset(1);
+      repeat (short_cycles) @(cycle);
+      #0.23;
+      core_reset_n = 1'b1;
+      $display("INFO short core reset of %0d edges ends at cycle %0d", short_cycles, cycle);
+      repeat (REQUEST_EDGE + 1) @(cycle);
+      offer_in_reset(0);
+      core_reset_recovered(completed);
+      monitor_on = 1;
+
+      // Nothing from before the reset may follow it, and new jobs on every
+      // port run as usual.
+      tile_drain_percent[1]    = 100;
+      tile_credit_delay_max[1] = 2;
+      submit(compress_job_random(3, 1, 30));
+      for (int k = 0; k < 4; k++) begin
+        submit(csr_job(k, 2, 2, 20));
+      end
+      wait_done(20000);
       check_idle();
     endtask
 

@@ -17,21 +17,22 @@ module sfc_tile_engine (
   import sfc_model_pkg::*;
   import sfc_tb_pkg::*;
 
-  int beat;
-  int reset_cycles;
-  int release_cycles;
-  int gap;
-  int credit_due [$];
-  int last_due;
+  int         beat;
+  reset_edges edges;
+  int         gap;
+  int         credit_due [$];
+  int         last_due;
+  bit         closed;
+  bit         open_seen;
 
   initial begin
-    req_valid      = 1'b0;
-    credit         = 1'b0;
-    beat           = 0;
-    reset_cycles   = 0;
-    release_cycles = 0;
-    gap            = 0;
-    last_due       = 0;
+    req_valid  = 1'b0;
+    credit     = 1'b0;
+    beat       = 0;
+    edges      = new;
+    gap        = 0;
+    last_due   = 0;
+    open_seen  = 0;
   end
 
   // ------------------------------------------------------------------
@@ -129,36 +130,38 @@ module sfc_tile_engine (
     bit want;
     k = port;
 
-    if (!rst_n) begin
+    // closed port, and a request held from the reset taken at its first edge
+    edges.step(rst_n);
+    closed = edges.closed(REQUEST_EDGE);
+    if (closed && valid !== 1'b0) begin
+      fail($sformatf("tile port %0d valid is %b %s", k, valid, edges.phase()));
+    end
+    if (closed && req_ready !== 1'b0) begin
+      fail($sformatf("tile port %0d req_ready is %b %s, with req_valid %b", k, req_ready, edges.phase(), req_valid));
+    end
+    if (edges.since_rise == 0 || !edges.past_grace()) begin
+      open_seen = 0;
+    end else if (!open_seen && req_ready === 1'b1) begin
+      open_seen = 1;
+      if (core_released) begin
+        $display("INFO tile port %0d req_ready first high at edge %0d after rst_n rose", k, edges.since_rise);
+      end
+    end
+    if (core_released && edges.since_rise == REQUEST_EDGE && req_valid && tile_request_in_reset[k] &&
+        req_ready !== 1'b1) begin
+      fail($sformatf("tile port %0d request held through the core reset not taken at edge %0d after rst_n rose",
+                     k, edges.since_rise));
+    end
+
+    if (edges.in_reset()) begin
       // in reset
-      reset_cycles++;
-      release_cycles = 0;
-      beat           = 0;
-      gap            = 0;
+      beat = 0;
+      gap  = 0;
       credit_due.delete();
       tile_occupancy[k] = 0;
       credit <= 1'b0;
-      if (reset_cycles > reset_grace() && valid !== 1'b0) begin
-        fail($sformatf("tile port %0d valid is %b in core reset", k, valid));
-      end
-      if (reset_cycles > reset_grace() && req_ready !== 1'b0) begin
-        fail($sformatf("tile port %0d req_ready is %b in core reset", k, req_ready));
-      end
       req_valid <= tile_request_in_reset[k];
     end else begin
-      reset_cycles = 0;
-      release_cycles++;
-
-      // first cycles after release
-      if (release_cycles <= RELEASE_GUARD) begin
-        if (req_valid && req_ready !== 1'b0) begin
-          fail($sformatf("tile port %0d request accepted %0d cycles after rst_n rose", k, release_cycles));
-        end
-        if (valid !== 1'b0) begin
-          fail($sformatf("tile port %0d valid %0d cycles after rst_n rose", k, release_cycles));
-        end
-      end
-
       // request handshake
       if (req_valid && req_ready === 1'b1) begin
         tile_requests[k]++;
