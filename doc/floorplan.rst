@@ -38,11 +38,13 @@ Total                                        13,262
 Core at 48%                                  27,630
 ============================================ ==========
 
-The slice is 2,488 sites by 765 rows, that is 134.352 x 206.550 um
-(27,750 um2, 47.8% at the figures above). The hold and transition ECO,
-which may add up to 4% more instances, goes into the free half of the
-core. The height leaves 24 um between the large memories and the dense
-banks.
+The slice was first 765 rows tall. Routed, it held 7,420 um2 of cells
+with its memories at 45.3% of that core, so 43 rows (11.61 um) went to
+the top channel (section 1.2). The slice is now 2,488 sites by 722
+rows, that is 134.352 x 194.940 um (26,191 um2). Sign-off run S9
+measured 7,225 um2 of cells in it, 47.0% with the memories, against the
+48% of the specification. The hold and transition ECO, which may add up
+to 4% more instances, goes into the free half of the core.
 
 1.2 Top channel
 ---------------
@@ -68,9 +70,12 @@ Total                                       2,009
 =========================================== =======
 
 M4 and M6 give 36.4 horizontal tracks a micron, 34 after the M6 straps,
-of which 80% (27) is taken as usable. The band channel carries about
-300 wires, which leaves 1,710 for the top channel, so it is 237 rows
-(63.99 um) tall.
+of which 80% (27) is taken as usable. The count above assumed shared
+command wires. The RTL sends each slice its own command word, and a
+recount of the top channel gives 2,052 wires (review finding L1), which
+need 76 um. The top channel is 280 rows (75.60 um) tall, taken from
+the slice height at an unchanged die. It is still the densest place of
+the top's routing (runs T9 and T10).
 
 1.3 Die and sites
 -----------------
@@ -78,7 +83,7 @@ of which 80% (27) is taken as usable. The band channel carries about
 With w and h the slice size, c the channel and t the top channel,
 W = 6w + 5c and H = 2(h + t). The upper band then starts exactly at
 the notch's upper edge, and the short leg sits below the band channel
-with a strip of t - c = 52.11 um under it. The column pitch is held to
+with a strip of t - c = 63.72 um under it. The column pitch is held to
 the 0.048 um M5 track grid, so that slice pins meet the top's tracks.
 The resulting outline is given below.
 
@@ -91,7 +96,7 @@ Notch                     x >= 432.864, y < 270.540 um
 Column pitch              146.256 um                   3,047 M5 tracks
 Channel between columns   11.904 um
 Band channel              11.880 um                    44 rows
-Top channel               63.990 um                    237 rows
+Top channel               75.600 um                    280 rows
 ========================= ============================ ==========================
 
 The sites are listed below by their lower left corner.
@@ -99,9 +104,9 @@ The sites are listed below by their lower left corner.
 ============= ============= =============
 Site          x (um)        y (um)
 ============= ============= =============
-u_slice0      0.000         52.110
-u_slice1      146.256       52.110
-u_slice2      292.512       52.110
+u_slice0      0.000         63.720
+u_slice1      146.256       63.720
+u_slice2      292.512       63.720
 u_slice3      0.000         270.540
 u_slice4      146.256       270.540
 u_slice5      292.512       270.540
@@ -206,21 +211,25 @@ die from an M8 and M9 mesh under the bumps.
 Layer       Width    Pitch     Level      Use
 =========== ======== ========= ========== ========================
 M1, M2      0.018    0.54      both       Rails along the rows
-M5          0.120    4.8       both       Straps, 2.4 over memories
+M5          0.120    4.8       both       Straps, 0.6 over memories
 M6          0.288    5.12      both       Straps, slice supply pins
 M7          0.544    19.2      top        Straps over the slices
 M8, M9      1.600    50        top        Mesh, VDD and VSS 25 apart
 =========== ======== ========= ========== ========================
 
 The bumps stand at a 50 um pitch for each supply, VDD and VSS
-interleaved, each on a crossing of its own net's M8 and M9 straps. The
+interleaved, each on a crossing of its own net's M8 and M9 straps. Each
+bump is a supply pin on M9 as long as its 16 um pad along the strap, so
+that the top's drop is read from the bumps. The
 M6 to M7 vias use a 0.078 um cut pitch and the M8 to M9 vias 0.114 um,
 because the default arrays break the cut spacing and wire rules.
 
 Static IR drop is shared out as 0.5% of the supply inside a slice and
 1.4% in the top, since the two drops add. The macro power that counts
 into it is 9.3 mW a slice (2 mW per 64x256, 0.5 mW per 256x32 and
-0.3 mW per 32x46 memory).
+0.3 mW per 32x46 memory). The dense banks of the slice's right column
+drew 0.60% with M5 straps at 1.2 um over the memories (run S9) and
+0.43% at 0.6 um.
 
 6 Clocks and scan
 =================

@@ -41,8 +41,8 @@ set m6_strap_width          0.288
 set m6_strap_spacing        0.096
 set m6_strap_pitch          5.120
 set m6_strap_offset         1.280
-set memory_strap_pitch      1.200
-set memory_strap_offset     0.600
+set memory_strap_pitch      0.600
+set memory_strap_offset     0.300
 set memory_grid_halo        0.500   ;# inside the keep-out, so edge rails keep their vias
 set tap_distance           25.000
 
