@@ -155,6 +155,6 @@ test-check-floorplan: $(SLICE_DIR)/5_gpl.odb
 	@grep -E '^fail' build/layout_check/bad_settings.log
 
 # Pictures are drawn from the DEF, which the viewer reads.
-layout-pictures: $(SLICE_DIR)/7_grt.def $(SLICE_DIR)/final.def $(TOP_DIR)/5_gpl.def
+layout-pictures: $(SLICE_DIR)/7_grt.def $(SLICE_DIR)/final.def $(TOP_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/slice/12_picture.tcl > $(SLICE_DIR)/logs/12_picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/top/8_picture.tcl > $(TOP_DIR)/logs/8_picture.log 2>&1
