@@ -33,7 +33,7 @@ rst_n          in  1     Core reset, active low, asynchronous to clk
 hclk           in  1     AHB-Lite clock, 400 MHz, asynchronous to clk
 hresetn        in  1     AHB-Lite reset, active low, synchronous to hclk
 scan_en        in  1     Scan shift enable
-test_mode      in  1     Test mode, bypasses the core reset synchronizer
+test_mode      in  1     Test mode, lets rst_n reset past its synchronizer
 scan_in        in  31    Scan chain inputs
 scan_out       out 31    Scan chain outputs
 ============== === ===== =============================================

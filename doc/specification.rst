@@ -475,12 +475,14 @@ the job table's sums, have no reset. ``hresetn`` is released on an
 ``hclk`` edge by the system, so it is a synchronous input that resets
 the AHB side directly.
 
-``rst_n`` passes a two-stage synchronizer, which ``test_mode`` bypasses,
-and then the reset pipeline (``u_reset_pipe``). Both edges of ``rst_n``
-are sampled, because every register behind the synchronizer takes its
-reset synchronously, so ``rst_n`` must be low across at least one rising
-``clk`` edge. The pipeline sets all its stages at the first edge after
-the synchronizer asserts and releases them one level a cycle. Its copies 0 to 7 go to the slice links, and a slice takes its
+``rst_n`` passes a two-stage synchronizer and then the reset pipeline
+(``u_reset_pipe``). Both edges of ``rst_n`` are sampled, because every
+register behind the synchronizer takes its reset synchronously, so
+``rst_n`` must be low across at least one rising ``clk`` edge. With
+``test_mode`` high, ``rst_n`` also resets the pipeline directly, past
+the synchronizer. The pipeline sets all its stages at the first edge
+after the synchronizer asserts and releases them one level a cycle. Its
+copies 0 to 7 go to the slice links, and a slice takes its
 reset through two more registers, the link's and its own input stage.
 Copies 8 to 19 go to the top's units and to the core status
 synchronizer, and are released two cycles after the links' copies. The

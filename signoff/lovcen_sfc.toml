@@ -82,13 +82,13 @@ reason = "the descriptor queue (4), the dispatcher's held job (1), the job table
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the core reset is asserted asynchronously and released through its synchronizer"
+reason = "the core reset is sampled on both edges by its two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "test_mode takes the core reset past its synchronizer, and the tester holds it while it shifts"
+reason = "with test_mode high rst_n also resets past its synchronizer, and the tester holds it while it shifts"
 
 [[crossing]]
 scheme   = "synchroniser"

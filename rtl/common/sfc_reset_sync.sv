@@ -20,7 +20,10 @@ module sfc_reset_sync (
     stage2_n <= stage1_n;
   end
 
-  // test mode takes the pin directly
-  assign rst_out = test_mode ? !rst_n_in : !stage2_n;
+  // In test mode the pin also resets directly, past the synchronizer.
+  // The OR form keeps rst_n behind test_mode in every gate that
+  // synthesis makes of it, so that with test_mode low rst_n reaches
+  // nothing but the first stage.
+  assign rst_out = !stage2_n || (test_mode && !rst_n_in);
 
 endmodule
