@@ -128,10 +128,10 @@ S10  medium   A depth write waited behind a job  Depth entries are taken in queu
               the stated next-band rule
 S11  medium   A completion overwrote DONE_*      Completion queue shown in DONE_*,  Runs csr and compress
               while software read them           taken by a write to DONE_JOB
-L1   medium   The top channel was sized for a    Recount and resize the channel     Open: top global route
-              149-bit broadcast; point to point  before the outline is frozen       (not yet run)
-              commands make 2,052 wires, which
-              need about 76 um
+L1   medium   The top channel was sized for a    The channel takes 43 rows of the   Open: runs T10 and T12 route
+              149-bit broadcast; point to point  slice height, 75.6 um in all, at   with router markers left where
+              commands make 2,052 wires, which   an unchanged die                   the wires leave the hub over
+              need about 76 um                                                      slice 5
 L2   high     A short core reset lets a slice's  The units' reset copies release    Run core_reset: a one-edge
               last push cross its link into a    two cycles after the links', with  reset with every port busy,
               top already out of reset           the slices' logic, so a slice's    no stale read, beat, write or
@@ -149,9 +149,9 @@ L4   medium   Index and value words alternate,   Gather a whole line per stream 
 L5   medium   Four job slots leave a port idle   Eight slots, or let jobs for free  Open: no run yet
               behind a job that waits for its    ports start past a waiting one
               own port
-L6   medium   The slice outline came from 8,422  Resize from the settled count      Open: slice placement reads
-              flops, not the 9,000 now held                                         45% with the fixed outline
-L7   medium   Crossing wires over an upper       Route them on M7 alone             Open: top routing not run
-              slice were given M6, which the
-              slice owns
+L6   medium   The slice outline came from 8,422  The slice is 722 rows tall in      Run S9: 47.0% of the core at
+              flops, not the 9,000 now held      place of 765                       routing, against 48%
+L7   medium   Crossing wires over an upper       Route them on M7 alone             Open: the layer range is
+              slice were given M6, which the                                        unchanged, and no run has
+              slice owns                                                            looked at their layers
 ==== ======== ================================== ================================== ==============================

@@ -14,7 +14,7 @@ TOP_SDC       := constraints/lovcen_sfc.func.sdc
 # The slice views come from the routed database
 SLICE_ABSTRACT_SOURCE ?= $(SLICE_DIR)/8_route.odb
 
-.PHONY: slice-layout slice-route slice-abstract top-layout top-route layout-pictures
+.PHONY: slice-layout slice-route slice-abstract top-layout top-route layout-pictures doc-pictures
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top test-check-floorplan
 
 slice-layout: $(SLICE_DIR)/5_gpl.odb
@@ -158,3 +158,8 @@ test-check-floorplan: $(SLICE_DIR)/5_gpl.odb
 layout-pictures: $(SLICE_DIR)/7_grt.def $(SLICE_DIR)/final.def $(TOP_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/slice/12_picture.tcl > $(SLICE_DIR)/logs/12_picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/top/8_picture.tcl > $(TOP_DIR)/logs/8_picture.log 2>&1
+
+# Small copies of the routed levels for the documents
+doc-pictures: layout-pictures
+	convert $(SLICE_DIR)/final.png -resize 300x -colors 64 doc/sfc_slice_routed.png
+	convert $(TOP_DIR)/final.png -resize 450x -colors 64 doc/lovcen_sfc_routed.png

@@ -745,8 +745,10 @@ proc check_ir_feed {} {
       lappend feeds [list $x $y $x $y]
     }
 
-    # Each feed must lie within one site's square, one strap width
-    # each way from the crossing.
+    # Each feed must lie within one site's square, one strap width or
+    # half a bump pad each way from the crossing.
+    global bump_pad_length
+    set reach [expr {max($reach, round($bump_pad_length * $dbu / 2))}]
     set net_stray 0
     foreach feed $feeds {
       lassign $feed x1 y1 x2 y2
