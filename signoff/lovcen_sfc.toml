@@ -85,12 +85,6 @@ modes  = ["func"]
 reason = "the core reset is sampled on both edges by its two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "with test_mode high rst_n also resets past its synchronizer, and the tester holds it while it shifts"
-
-[[crossing]]
 scheme   = "synchroniser"
 from     = ["u_descriptor_fifo.write_gray*", "u_descriptor_fifo.read_gray*", "u_completion_fifo.write_gray*", "u_completion_fifo.read_gray*"]
 gated_by = ["u_reset_pipe.rst_out*", "u_ahb_status_sync.stage2*", "u_core_status_sync.stage2*"]
