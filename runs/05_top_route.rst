@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 =============================================
-Runs T7 to T12: top routing and sign-off
+Runs T7 to T13: top routing and sign-off
 =============================================
 
 1 Flow
@@ -16,8 +16,8 @@ which takes the routed slice's GDS in place of its abstract. The clock
 layers stop at M6, which every slice blocks, so no clock net crosses a
 slice. The tree builder balances the top's registers against the
 slice's own insertion delay from its timing view (282 to 335 ps at SS).
-T7 to T9 ran on a scratch copy of the flow, T10 on commit 7143298,
-T12 on f9f9b15.
+T7 to T9 and T11 ran on a scratch copy of the flow, T10 on commit
+7143298, T12 on 5a5c5e7 and T13 on the RTL of the rtl-freeze tag.
 
 2 Clock tree
 ============
@@ -116,9 +116,84 @@ of assertion. The LVS shorts and most slew faults follow the router's
 markers. Hold at FF passed, and so did the bench, gate simulation,
 equivalence, structure and constraints.
 
-T12 is the same flow on commit f9f9b15, whose sign-off section 5 gives.
+T10 was stopped after these checks, when the RTL changed.
 
-5 Not done
+5 Sign-off of T12 and T13
+=========================
+
+T12 ran the same flow after the synchronizer change. Its crossing
+check still failed, now at the pipeline's root: synthesis had built
+the test mode mux and the root's input as one OA222 with a consensus
+term, through which rst_n reaches the root even with test_mode held
+low. The bypass is now written as an OR in which test_mode gates rst_n
+alone, which synthesis makes one AO21. T12 read the top's drop from
+the bumps at 1.18% on VDD and 1.15% on VSS, under the top's 1.4%, but
+its analysis took 29 mW in all, so the slices' power was left out. It
+was stopped before its routing and DRC checks.
+
+T13 ran on the frozen RTL. Its crossing check failed only on the
+shift-mode entry for rst_n, which the check never searches. With that
+entry gone, the crossing check alone passed on T13's netlist. The
+other failures follow the routing:
+
+::
+
+   FAIL  slack      setup/func/SS: -0.34601 ns, noc0_rsp_data[189] to
+                    u_noc0.gen_hold[0].beat[189]; 3417 of 43515 endpoints miss
+                    hold/func/FF: -0.085924 ns, noc0_rsp_data[504] to
+                    u_noc0.gen_hold[3].beat[504]; 493 of 43511 endpoints miss
+   FAIL  electrical slew/func/SS: 4030 pins over; worst 0.669 ns (at most 0.16)
+   FAIL  lvs        shorts: 1085 shorts: VSS to _000628_ to _000629_ ...
+   FAIL  ir         drop/VDD: 7.198 % (at most 1.4), 50.4 mV at u_slice3
+                    drop/VSS: 6.8253 % (at most 1.4), 47.8 mV at u_slice7
+   FAIL  clocks     port_skew/func/SS/clk: 0.1906 ns (at most 0.05);
+                    slew/func/TT: 160.48 ps (at most 60)
+
+T13's drop counts each slice at the 115 mW of its own run, 952 mW in
+all. The worst points lie inside slices 3 and 7, under the M7 straps
+(0.544 um at a 19.2 um pitch) that feed the slices' M6 pins, which are
+too sparse for that current. Bench, gate simulation, equivalence, RTL,
+structure, coverage, placement, grid, macros, power, constraints and
+exceptions passed.
+
+The same flow gave setup after routing of -150 ps (T10), -231 ps (T12)
+and -307 ps (T13) on netlists that differ in a few gates. Hold repair
+after global route stops at its buffer limit in each, and where it
+stops decides the rest, so the top's results swing from run to run.
+
+6 Own checks
+============
+
+The scan shift simulation passed every chain of both final netlists
+(3 chains of 3,000 flops in the slice; 24 chains of 3,002 through the
+slices, 6 of 3,260 and 1 of 1,379 at the top), and the four-state run
+found no control output unknown after reset at either level. Flat
+timing with sign-off's parasitics of S11 and T13 read these slacks:
+
+=========== ============ ============
+Corner      Setup (ps)   Hold (ps)
+=========== ============ ============
+SS, func    -301.2       -143.2
+FF, func    +169.5       -117.8
+SS, shift   +221.7       -143.2
+FF, shift   +593.1       -117.8
+=========== ============ ============
+
+The target check passed the slice (utilization 47.5%, SLVT 3.8%, hold
+buffers 2.2%, skew 63.4 ps with derates) and at the top the channels,
+SLVT share (20.2%), IR split, bump feeds and top channel tracks (73.2%).
+It failed the top's hold buffers (9.1% of cell area against 8%), and
+could not measure the cluster skew, because extraction refuses the
+top's shorts (RCX-0577).
+
+Each of the project's checks was run on its bad inputs
+(``make test-checks``). All failed as they must but one: the slice
+tree case of the target check, which makes every clock buffer SLVT but
+those of one register's path, now reads 77 ps of skew on the 722-row
+slice, under the 80 ps limit, so the check passed that bad input. The
+case stays in as a listed miss.
+
+7 Not done
 ==========
 
 The top's router markers are not cleared, so its routing, LVS, DRC and

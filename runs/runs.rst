@@ -16,27 +16,42 @@ overflow and DRC are given once a stage has them. Runs marked with a
 commit were made on that commit; the others ran on the working tree
 just before it, while units were still being integrated.
 
-===== ========== ==================== ========= ============ ======= ============= ===== ========== ======= ==========
-Run   Level      Stage reached        WNS (ps)  TNS (ps)     Hold    Overflow      DRC   Area (um2) Cells   Commit
-===== ========== ==================== ========= ============ ======= ============= ===== ========== ======= ==========
-S1    sfc_slice  synthesis            +4 est.   n/a          n/a     n/a           n/a   10,340     37,608  before 9208114
-S2    sfc_slice  global placement     -25.7     -36.5        n/a     1 track (GR)  n/a   11,876     45,865  before e95f334
-T1    lovcen_sfc synthesis            -9 est.   n/a          n/a     n/a           n/a   11,225     60,425  before a909701
-T2    lovcen_sfc global placement     -824.6    -124,200     n/a     10,235 (GR)   n/a   n/a        64,025  before e95f334
-T3    lovcen_sfc synthesis            -8 est.   n/a          n/a     n/a           n/a   8,328      41,548  3d700ed
-T4    lovcen_sfc global placement     -312      -12,000      n/a     not run       n/a   n/a        78,436  before 3d700ed
-S3    sfc_slice  global placement     -5.4      -5.4         n/a     not run       n/a   11,892     37,190  a03d698
-T5    lovcen_sfc global placement     -361.2    -4,264       n/a     not run       n/a   235,970    n/a     a03d698
-S4    sfc_slice  routing              +24.2     0            +12.1   6 (GR)        78    7,454      49,214  before 4a8de6b
-S5    sfc_slice  sign-off, whole      +31.5     0            +10.5   n/a           49    7,361      49,214  before 4a8de6b
-S7    sfc_slice  sign-off, scratch    +31.4     0            +12.3   n/a           0     7,420      51,138  scratch, fixes of 4a8de6b
-T6    lovcen_sfc global placement     -22.7     -22.7        n/a     not run       n/a   n/a        n/a     02c4c2d
-===== ========== ==================== ========= ============ ======= ============= ===== ========== ======= ==========
+===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
+Run   Level      Stage reached        WNS (ps)  TNS (ps)     Hold    Overflow      DRC    Area (um2) Cells   Commit
+===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
+S1    sfc_slice  synthesis            +4 est.   n/a          n/a     n/a           n/a    10,340     37,608  before 9208114
+S2    sfc_slice  global placement     -25.7     -36.5        n/a     1 track (GR)  n/a    11,876     45,865  before e95f334
+T1    lovcen_sfc synthesis            -9 est.   n/a          n/a     n/a           n/a    11,225     60,425  before a909701
+T2    lovcen_sfc global placement     -824.6    -124,200     n/a     10,235 (GR)   n/a    n/a        64,025  before e95f334
+T3    lovcen_sfc synthesis            -8 est.   n/a          n/a     n/a           n/a    8,328      41,548  3d700ed
+T4    lovcen_sfc global placement     -312      -12,000      n/a     not run       n/a    n/a        78,436  before 3d700ed
+S3    sfc_slice  global placement     -5.4      -5.4         n/a     not run       n/a    11,892     37,190  a03d698
+T5    lovcen_sfc global placement     -361.2    -4,264       n/a     not run       n/a    235,970    n/a     a03d698
+S4    sfc_slice  routing              +24.2     0            +12.1   6 (GR)        78     7,454      49,214  before 4a8de6b
+S5    sfc_slice  sign-off, whole      +31.5     0            +10.5   n/a           49     7,361      49,214  before 4a8de6b
+S7    sfc_slice  sign-off, scratch    +31.4     0            +12.3   n/a           0      7,420      51,138  scratch, fixes of 4a8de6b
+T6    lovcen_sfc global placement     -22.7     -22.7        n/a     not run       n/a    n/a        n/a     02c4c2d
+S8    sfc_slice  sign-off, whole      +31.4     0            +12.3   n/a           0      7,420      n/a     ca714b6
+T7    lovcen_sfc global route         -131      n/a          -63     not run       n/a    n/a        n/a     scratch
+T8    lovcen_sfc global route         -652.9    -377,307     -137.2  GRT-0232      n/a    n/a        n/a     scratch
+T9    lovcen_sfc routing              -496.6    -358,019     -73.6   allowed       45,109 n/a        n/a     scratch
+T10   lovcen_sfc sign-off, partial    -133.7    n/a          +6.0    allowed       48,391 n/a        n/a     7143298
+S9    sfc_slice  sign-off, whole      +46.5     0            +11.5   n/a           0      7,225      n/a     7143298
+T11   lovcen_sfc global route         -659.2    -974,034     -374.0  allowed       n/a    n/a        n/a     scratch
+S10   sfc_slice  sign-off, whole      +50.5     0            +7.5    n/a           0      7,253      n/a     5a5c5e7
+T12   lovcen_sfc sign-off, partial    -223.9    n/a          -6.6    allowed       57,564 n/a        n/a     5a5c5e7
+S11   sfc_slice  sign-off, whole      +50.5     0            +7.5    n/a           0      7,253      n/a     df24edc
+T13   lovcen_sfc sign-off, whole      -346.0    -382,600     -85.9   allowed       56,917 n/a        n/a     2aee77e
+===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
 placed area that the legalizer reports. T4 ran on a scratch copy of the
 top's flow with the slice links held in place and a slice view that
-holds every slice pin to its 350 ps budget.
+holds every slice pin to its 350 ps budget. From S8 on, hold is at
+FF after routing, DRC is the router's marker count, and sign-off
+figures are those of the run's report at SS with extracted wires. T11
+is the T10 flow with every cell padded by a site. T12 stopped before
+its routing, DRC and mutant checks when the RTL changed.
 
 The testbench and mutant runs are listed below.
 
@@ -50,6 +65,11 @@ M1    mutants, top draw                     22 of 30 all (73%),       9458813
                                             15 of 20 control (75%)
 B4    bench, twelve runs                    12 passed, 8,000 rows     0dc59b5
 M2    mutants, top draw                     24 of 30 all (80%),       0dc59b5
+                                            18 of 20 control (90%)
+B5    bench, twelve runs, one-edge reset    12 passed, 8,000 rows;    c5b27f4
+                                            coverage 99.9% lines and
+                                            99.8% branches at the top
+M3    mutants, top draw                     25 of 30 all (83%),       c5b27f4
                                             18 of 20 control (90%)
 ===== ===================================== ========================= ==========
 
@@ -65,4 +85,5 @@ Record                                  Decision
 02_top_rework.rst                       Top shrunk and slice links added, T1 to T4
 03_bench_first_pass.rst                 Bench from failing to passing, throughput
 04_slice_route.rst                      Slice clock tree, routing, GDS and sign-off
+05_top_route.rst                        Top clock tree, channel, routing and sign-off
 ======================================= ==============================================
