@@ -131,7 +131,8 @@ the bumps at 1.18% on VDD and 1.15% on VSS, under the top's 1.4%, but
 its analysis took 29 mW in all, so the slices' power was left out. It
 was stopped before its routing and DRC checks.
 
-T13 ran on the frozen RTL. Its crossing check failed only on the
+T13 ran on the frozen RTL. Its routing, DRC and mutant checks had not
+finished when this record was written, so they are not reported. Its crossing check failed only on the
 shift-mode entry for rst_n, which the check never searches. With that
 entry gone, the crossing check alone passed on T13's netlist. The
 other failures follow the routing:

@@ -41,7 +41,7 @@ T11   lovcen_sfc global route         -659.2    -974,034     -374.0  allowed    
 S10   sfc_slice  sign-off, whole      +50.5     0            +7.5    n/a           0      7,253      n/a     5a5c5e7
 T12   lovcen_sfc sign-off, partial    -223.9    n/a          -6.6    allowed       57,564 n/a        n/a     5a5c5e7
 S11   sfc_slice  sign-off, whole      +50.5     0            +7.5    n/a           0      7,253      n/a     df24edc
-T13   lovcen_sfc sign-off, whole      -346.0    -382,600     -85.9   allowed       56,917 n/a        n/a     2aee77e
+T13   lovcen_sfc sign-off, partial    -346.0    -382,600     -85.9   allowed       56,917 n/a        n/a     2aee77e
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
