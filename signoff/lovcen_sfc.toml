@@ -3,6 +3,9 @@
 # ------------------------------------------------------------------
 include = "signoff/lovcen_sfc.limits.toml"
 design  = "designs/lovcen_sfc.json"
+# The top's DRC samples about 950 windows of 10 um and its routing
+# check reroutes tile by tile, each over an hour on this die.
+patience = 3
 
 [files]
 synth = "build/lovcen_sfc/synth.v"
