@@ -214,15 +214,20 @@ M1, M2      0.018    0.54      both       Rails along the rows
 M5          0.120    4.8       both       Straps, 0.6 over memories
 M6          0.288    5.12      both       Straps, slice supply pins
 M7          0.544    19.2      top        Straps over the slices
-M8, M9      1.600    50        top        Mesh, VDD and VSS 25 apart
+M8, M9      1.800    6.25      top        Mesh, VDD and VSS alternating
 =========== ======== ========= ========== ========================
 
-The bumps stand at a 50 um pitch for each supply, VDD and VSS
-interleaved, each on a crossing of its own net's M8 and M9 straps. Each
-bump is a supply pin on M9 as long as its 16 um pad along the strap, so
-that the top's drop is read from the bumps. The
-M6 to M7 vias use a 0.078 um cut pitch and the M8 to M9 vias 0.114 um,
-because the default arrays break the cut spacing and wire rules.
+The bumps stand at a 50 um pitch for each supply, VDD from 12.5 um and
+VSS half a pitch up and right. Each bump's 16 um pad covers two whole
+M9 straps of its own net, and each of these is a supply pin on M9 as
+long as the pad, so that the top's drop is read from the bumps. The
+M6 to M7 vias use a 0.078 um cut pitch, because the default arrays
+break the cut spacing rule, and the M7 to M8 and M8 to M9 vias a sparse
+pitch (0.304 and 0.570 um), which keeps the mesh's cuts to a few per
+crossing. With one strap of each net under every bump row and column,
+the drop from the bumps was 7.2% with each slice at the 115 mW of its
+own run (run T13); the dense mesh shortens the way from every M7 strap
+to the next M8 strap of its net from 50 um to 6.25 um.
 
 Static IR drop is shared out as 0.5% of the supply inside a slice and
 1.4% in the top, since the two drops add. The macro power that counts

@@ -676,48 +676,49 @@ proc check_ir_split {} {
     "ir_drop_pct limits added, $slice% in the slice ($slice_limits_file) and $top% at the top ($top_limits_file)"
 }
 
-# The top's drop is meant at the bumps, so every bump site, a crossing
-# of its own net's M8 and M9 straps, must feed the grid when the drop
-# is analysed, and nothing else may: a supply pin on the net's highest
-# pin layer there, or a source in the sign-off configuration. A pin
-# that runs along a whole strap would feed it everywhere.
+# The top's drop is meant at the bumps, so every bump site must feed
+# the grid when the drop is analysed, and nothing else may: a supply
+# pin on the net's highest pin layer within the site's pad, or a source
+# in the sign-off configuration. The sites are those of the settings,
+# VDD from the bump offset at the bump pitch and VSS half a pitch up
+# and right, wherever the square pad lies on the die over one of the
+# net's M9 straps. A pin that runs along a whole strap would feed it
+# everywhere.
 proc check_ir_feed {} {
-  global top_signoff_file
+  global top_signoff_file bump_offset bump_pitch bump_pad_length
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set m9_layer [$tech findLayer M9]
+  set half [expr {round($bump_pad_length * $dbu / 2)}]
+  set pitch [expr {round($bump_pitch * $dbu)}]
   set unfed 0
   set stray 0
   set site_count 0
   set details {}
-  foreach net_name {VDD VSS} {
+  foreach net_name {VDD VSS} first [list $bump_offset [expr {$bump_offset + $bump_pitch / 2.0}]] {
     set net [$block findNet $net_name]
-    set rows {}
     set columns {}
-    set reach 0
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          continue
-        }
-        set layer [[$box getTechLayer] getName]
-        if {$layer eq "M8"} {
-          lappend rows [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
-          set reach [expr {max($reach, [$box yMax] - [$box yMin])}]
-        } elseif {$layer eq "M9"} {
-          lappend columns [list [$box yMin] [$box yMax] [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {![$box isVia] && [$box getTechLayer] eq $m9_layer} {
+          lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
 
-    # A strap may be cut into several boxes, so sites are kept once.
+    # Sites whose pad lies on the die over one of the net's M9 straps
     set sites [dict create]
-    foreach row $rows {
-      lassign $row x1 x2 y
-      foreach column $columns {
-        lassign $column y1 y2 x
-        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-          dict set sites [list $x $y] 0
+    set start [expr {round($first * $dbu)}]
+    for {set x $start} {$x + $half <= [$die xMax]} {incr x $pitch} {
+      for {set y $start} {$y + $half <= [$die yMax]} {incr y $pitch} {
+        foreach column $columns {
+          lassign $column cx1 cy1 cx2 cy2
+          if {$cx1 >= $x - $half && $cx2 <= $x + $half && $cy1 < $y + $half && $cy2 > $y - $half} {
+            dict set sites [list $x $y] 0
+            break
+          }
         }
       }
     }
@@ -745,17 +746,14 @@ proc check_ir_feed {} {
       lappend feeds [list $x $y $x $y]
     }
 
-    # Each feed must lie within one site's square, one strap width or
-    # half a bump pad each way from the crossing.
-    global bump_pad_length
-    set reach [expr {max($reach, round($bump_pad_length * $dbu / 2))}]
+    # Each feed must lie within one site's pad.
     set net_stray 0
     foreach feed $feeds {
       lassign $feed x1 y1 x2 y2
       set home ""
       foreach site [dict keys $sites] {
         lassign $site x y
-        if {$x1 >= $x - $reach && $x2 <= $x + $reach && $y1 >= $y - $reach && $y2 <= $y + $reach} {
+        if {$x1 >= $x - $half && $x2 <= $x + $half && $y1 >= $y - $half && $y2 <= $y + $half} {
           set home $site
           break
         }
@@ -780,13 +778,12 @@ proc check_ir_feed {} {
  $net_stray feeds away from a site"
   }
   if {$site_count == 0} {
-    error "no crossing of M8 and M9 supply straps"
+    error "no bump site over an M9 supply strap"
   }
   set faults [expr {$unfed + $stray}]
   judge ir_feed [expr {$faults == 0}] $faults 0 \
-    "bump sites without a feed and feeds away from a site, of $site_count sites at the crossings of a\
- net's M8 and M9 straps, fed by supply pins on the net's highest pin layer or sign-off sources\
- ([join $details {; }])"
+    "bump sites without a feed and feeds away from a site, of $site_count sites at the ${bump_pitch} um bump\
+ pitch, fed by supply pins on the net's highest pin layer or sign-off sources ([join $details {; }])"
 }
 
 # Feed points of one net under [power] sources in the sign-off

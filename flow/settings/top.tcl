@@ -55,12 +55,14 @@ set m7_strap_width          0.544
 set m7_strap_spacing        0.480
 set m7_strap_pitch         19.200
 set m7_strap_offset         4.800
-set mesh_strap_width        1.600
+set mesh_strap_width        1.800   ;# under the 1.805 um two-cut rule and the 2 um limit
+set mesh_pitch              6.250   ;# per net, VDD and VSS straps alternating
 set bump_pitch             50.000   ;# per supply, VDD and VSS bumps interleaved
-set bump_offset            12.500
-set bump_pad_length        16.000   ;# pad footprint along the M9 strap
+set bump_offset            12.500   ;# VDD bumps; VSS bumps half a pitch up and right
+set bump_pad_length        16.000   ;# square pad over the M9 straps
 set m6_m7_cut_pitch         0.078
-set m8_m9_cut_pitch         0.114
+set m7_m8_cut_pitch         0.304   ;# a few cuts for each crossing of the dense mesh
+set m8_m9_cut_pitch         0.570
 set tap_distance           25.000
 
 # ------------------------------------------------------------------
