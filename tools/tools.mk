@@ -24,6 +24,9 @@ endef
 # script's name after this command.
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Settings of laypnr itself, which the top's stages source
+export LAYOUT_HOOK := tools/layout_hook.tcl
+
 # ------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------
