@@ -115,6 +115,14 @@ proc set_kit_rc {} {
 # Constraints for the layout: the given file, or a copy without the
 # driving cells where a timing view is written from it. A constraint
 # that matches nothing stops the flow.
+# Settings of the layout tool itself, from the file that the tool layer
+# names in LAYOUT_HOOK; none without it
+proc layout_tool_settings {} {
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+  }
+}
+
 proc read_constraints {sdc_file {scratch_file ""}} {
   if {$scratch_file ne ""} {
     set in [open $sdc_file r]

@@ -77,15 +77,15 @@ set clock_layers         M4-M6     ;# off M7, so no clock net crosses a slice
 # Slice link, concentrator and band regions
 # ------------------------------------------------------------------
 # x offsets from the site's left edge, and height in rows
-set link_box_left               32.0
-set link_box_right              82.0
-set link_box_rows               20
+set link_box_left                8.0
+set link_box_right              100.0
+set link_box_rows               30
 
 # Concentrator regions along the top edge, height in rows
 set concentrator_box_rows       74
 
 # Buffers in the band channel over the pins of the lower slices
-set crossing_buffer       BUFx6f_ASAP7_75t_R
+set crossing_buffer       BUFx12f_ASAP7_75t_R
 set crossing_layers       M6-M7     ;# M7 over the upper slice, M6 along the channels
 set band_box_margin             4.0
 
@@ -122,6 +122,11 @@ set hold_buffer_percent        10   ;# of instances in each repair; the area sha
 set route_bottom_layer         M2
 set route_top_layer            M7
 set route_layer_adjustment   0.25
+# Capacity held back at the foot of the top channel between slice 5's
+# link box and the hub, where every wire from the hub to the left half
+# turns (review finding L1), so that global routes spread up the channel
+set throat_height             10.0
+set throat_adjustment        {M2 0.5 M3 0.5 M4 0.5 M5 0.4 M6 0.4 M7 0.25}
 set filler_cells             {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
                               DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
                               FILLERxp5_ASAP7_75t_*}

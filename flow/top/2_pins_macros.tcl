@@ -362,6 +362,7 @@ foreach name $slices {
   set y2 [expr {$y1 + $link_box_rows * $row_height}]
   set region [odb::dbRegion_create $block link$index]
   set link_region($index) $region
+  set link_y($index) [expr {($y1 + $y2) / 2}]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
@@ -387,7 +388,10 @@ foreach name $slices {
 # box over the slice's pins, so that the pin sees a short stub and the
 # buffer drives the crossing. A wire into the slice gets a second
 # buffer in the link box, because a link flop is too weak to drive the
-# crossing. The buffers are marked dont_touch, and so are the crossing
+# crossing. A wire out of the slice gets its second buffer there too, at
+# the top end of the crossing, because the band buffer alone drove the
+# crossing and the concentrators' entry registers behind it with edges
+# of up to 0.67 ns at SS (run T13). The buffers are marked dont_touch, and so are the crossing
 # wires once the scan flops are in (global placement), because
 # timing-driven placement otherwise removed them and put weak buffers
 # of its own at either end. The crossing wires are given the layers that
@@ -417,6 +421,14 @@ foreach name $band_slices {
     } else {
       set buffer [insert_buffer -buffer_cell $crossing_buffer -net $crossing \
         -location [list $x $band_y] -buffer_name band${index}_buf -net_name band${index}_net]
+      set band_out [[[[$block findInst [$buffer getName]] findITerm Y] getNet] getName]
+      set far [insert_buffer -buffer_cell $crossing_buffer -net $band_out \
+        -location [list $x $link_y($index)] -buffer_name cross${index}_buf -net_name cross${index}_net]
+      set_dont_touch [$far getName]
+      # Global placement puts it in the link box, on a row.
+      [$block findInst [$far getName]] setPlacementStatus NONE
+      $link_region($index) addInst [$block findInst [$far getName]]
+      set crossing [[[[$block findInst [$buffer getName]] findITerm Y] getNet] getName]
     }
     set_dont_touch [$buffer getName]
     set_net_routing -layers $crossing_layers [get_nets $crossing]

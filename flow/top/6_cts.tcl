@@ -18,6 +18,7 @@ define_corner_scenes {slow fast} [list \
 
 read_constraints constraints/lovcen_sfc.func.sdc
 set_kit_rc
+layout_tool_settings
 
 # scan_en and test_mode are left free in the flow, so that repair
 # keeps the slews of their trees.

@@ -19,6 +19,7 @@ read_constraints constraints/lovcen_sfc.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 set_kit_rc
+layout_tool_settings
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------
@@ -27,6 +28,23 @@ set_dont_use $dont_use_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+
+# The wires from the hub to the left half all turn at the foot of the
+# top channel over slice 5, between its link box and the hub, where the
+# detailed router left most of its markers (runs T13 and T15). Less
+# capacity there sends the global routes further up the channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set corner_slice [[$block findInst u_slice5] getBBox]
+set throat [list \
+  [expr {[$corner_slice xMin] / double($dbu) + $link_box_left}] \
+  [expr {[$corner_slice yMax] / double($dbu)}] \
+  [expr {[$corner_slice xMax] / double($dbu) + $channel_x + $link_box_left}] \
+  [expr {[$corner_slice yMax] / double($dbu) + $throat_height}]]
+foreach {layer share} $throat_adjustment {
+  set_global_routing_region_adjustment $throat -layer $layer -adjustment $share
+}
+puts "throat: $throat"
 # The top channel carries more wires than its height was sized for (review
 # finding L1), so a route with overflow there is taken and its misses
 # are left to the detailed router and the reports.

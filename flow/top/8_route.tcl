@@ -19,6 +19,7 @@ read_constraints constraints/lovcen_sfc.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 set_kit_rc
+layout_tool_settings
 
 # ------------------------------------------------------------------
 # Fill
