@@ -42,6 +42,10 @@ S10   sfc_slice  sign-off, whole      +50.5     0            +7.5    n/a        
 T12   lovcen_sfc sign-off, partial    -223.9    n/a          -6.6    allowed       57,564 n/a        n/a     5a5c5e7
 S11   sfc_slice  sign-off, whole      +50.5     0            +7.5    n/a           0      7,253      n/a     df24edc
 T13   lovcen_sfc sign-off, partial    -346.0    -382,600     -85.9   allowed       56,917 n/a        n/a     2aee77e
+T14   lovcen_sfc sign-off, stopped    -346.0    -382,600     -85.9   allowed       56,917 n/a        n/a     6382767
+T15   lovcen_sfc routing              -241.6    n/a          -52.0   4,910         45,089 n/a        n/a     scratch
+T16   lovcen_sfc routing, stopped     -125.2    n/a          -12.1   27,311        3,229  n/a        n/a     scratch
+T17   lovcen_sfc sign-off, whole      -161.9    -229,800     -67.9   19,827        2,199  15,731     42,236  b27443c
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -51,7 +55,12 @@ holds every slice pin to its 350 ps budget. From S8 on, hold is at
 FF after routing, DRC is the router's marker count, and sign-off
 figures are those of the run's report at SS with extracted wires. T11
 is the T10 flow with every cell padded by a site. T12 stopped before
-its routing, DRC and mutant checks when the RTL changed.
+its routing, DRC and mutant checks when the RTL changed. T14 ran
+T13's layout again and was stopped in its DRC check. T15 to T17 ran on
+scratch copies of the flow that commits 1f3f886 to b27443c then took;
+T16's figures are at global route, its routing was stopped. T17's DRC
+figure is the router's marker count, 1,709 of them RightWayOnGridOnly
+on the edge pins.
 
 The testbench and mutant runs are listed below.
 
@@ -86,4 +95,5 @@ Record                                  Decision
 03_bench_first_pass.rst                 Bench from failing to passing, throughput
 04_slice_route.rst                      Slice clock tree, routing, GDS and sign-off
 05_top_route.rst                        Top clock tree, channel, routing and sign-off
+06_top_channel.rst                      Slice pins, top channel, mesh and whole sign-off T17
 ======================================= ==============================================

@@ -1,4 +1,24 @@
 name,figure,value
+lovcen_sfc,bench_cycles,2814
+lovcen_sfc,bench_rows_per_kcycle,8000
+lovcen_sfc,bench_scatter_max_cycles,111
+lovcen_sfc,bench_scatter_mean_cycles,62.1
+lovcen_sfc,bench_tile_latency_cycles,8
+lovcen_sfc,bench_window_end_ns,1979
+lovcen_sfc,bench_window_start_ns,935
+lovcen_sfc,cell_area_um2,15731.2
+lovcen_sfc,core_area_um2,468428
+lovcen_sfc,die_area_um2,468428
+lovcen_sfc,excepted_endpoints,1492
+lovcen_sfc,exceptions,16
+lovcen_sfc,hold_slack_ns,-0.067907
+lovcen_sfc,max_delays_ns,1
+lovcen_sfc,period_ns,1
+lovcen_sfc,power_mw,951.361
+lovcen_sfc,setup_slack_ns,-0.161907
+lovcen_sfc,synth_cells,42236
+lovcen_sfc,timed_endpoints,92729
+lovcen_sfc,wire_length_um,2.24977e+06
 sfc_slice,bench_cycles,2814
 sfc_slice,bench_rows_per_kcycle,8000
 sfc_slice,bench_scatter_max_cycles,111
