@@ -84,10 +84,51 @@ module lovcen_sfc_tb;
   logic         cwr_rsp_valid;
   logic         cwr_rsp_err;
 
+  // The port models drive on the clock edge. Their outputs reach the
+  // converter a drive delay later (below), as from registers outside it.
+  logic noc0_req_ready_in;
+  logic noc0_rsp_valid_in;
+  logic [511:0] noc0_rsp_data_in;
+  logic noc0_rsp_err_in;
+  logic noc1_req_ready_in;
+  logic noc1_rsp_valid_in;
+  logic [511:0] noc1_rsp_data_in;
+  logic noc1_rsp_err_in;
+  logic tile0_req_valid_in;
+  logic tile0_credit_in;
+  logic tile1_req_valid_in;
+  logic tile1_credit_in;
+  logic tile2_req_valid_in;
+  logic tile2_credit_in;
+  logic tile3_req_valid_in;
+  logic tile3_credit_in;
+  logic cwr_ready_in;
+  logic cwr_rsp_valid_in;
+  logic cwr_rsp_err_in;
+
   // Scan chains are tested elsewhere, so scan_in is held at zero.
   lovcen_sfc dut (
     .scan_in  ('0),
     .scan_out (),
+    .noc0_req_ready  (noc0_req_ready_in),
+    .noc0_rsp_valid  (noc0_rsp_valid_in),
+    .noc0_rsp_data   (noc0_rsp_data_in),
+    .noc0_rsp_err    (noc0_rsp_err_in),
+    .noc1_req_ready  (noc1_req_ready_in),
+    .noc1_rsp_valid  (noc1_rsp_valid_in),
+    .noc1_rsp_data   (noc1_rsp_data_in),
+    .noc1_rsp_err    (noc1_rsp_err_in),
+    .tile0_req_valid (tile0_req_valid_in),
+    .tile0_credit    (tile0_credit_in),
+    .tile1_req_valid (tile1_req_valid_in),
+    .tile1_credit    (tile1_credit_in),
+    .tile2_req_valid (tile2_req_valid_in),
+    .tile2_credit    (tile2_credit_in),
+    .tile3_req_valid (tile3_req_valid_in),
+    .tile3_credit    (tile3_credit_in),
+    .cwr_ready       (cwr_ready_in),
+    .cwr_rsp_valid   (cwr_rsp_valid_in),
+    .cwr_rsp_err     (cwr_rsp_err_in),
     .*
   );
 
@@ -236,6 +277,31 @@ module lovcen_sfc_tb;
   // the falling edge, so that no input changes at an edge that the
   // converter samples.
   localparam real DRIVE_DELAY = 0.2;
+
+  // A run without delays on a netlist whose registers sit behind clock
+  // buffers let those registers take what a port model drove on the
+  // same edge, a race that the RTL and a real input do not have. With
+  // the drive delay every register takes such an input at the next
+  // edge, as the RTL does.
+  assign #(DRIVE_DELAY) noc0_req_ready_in = noc0_req_ready;
+  assign #(DRIVE_DELAY) noc0_rsp_valid_in = noc0_rsp_valid;
+  assign #(DRIVE_DELAY) noc0_rsp_data_in = noc0_rsp_data;
+  assign #(DRIVE_DELAY) noc0_rsp_err_in = noc0_rsp_err;
+  assign #(DRIVE_DELAY) noc1_req_ready_in = noc1_req_ready;
+  assign #(DRIVE_DELAY) noc1_rsp_valid_in = noc1_rsp_valid;
+  assign #(DRIVE_DELAY) noc1_rsp_data_in = noc1_rsp_data;
+  assign #(DRIVE_DELAY) noc1_rsp_err_in = noc1_rsp_err;
+  assign #(DRIVE_DELAY) tile0_req_valid_in = tile0_req_valid;
+  assign #(DRIVE_DELAY) tile0_credit_in = tile0_credit;
+  assign #(DRIVE_DELAY) tile1_req_valid_in = tile1_req_valid;
+  assign #(DRIVE_DELAY) tile1_credit_in = tile1_credit;
+  assign #(DRIVE_DELAY) tile2_req_valid_in = tile2_req_valid;
+  assign #(DRIVE_DELAY) tile2_credit_in = tile2_credit;
+  assign #(DRIVE_DELAY) tile3_req_valid_in = tile3_req_valid;
+  assign #(DRIVE_DELAY) tile3_credit_in = tile3_credit;
+  assign #(DRIVE_DELAY) cwr_ready_in = cwr_ready;
+  assign #(DRIVE_DELAY) cwr_rsp_valid_in = cwr_rsp_valid;
+  assign #(DRIVE_DELAY) cwr_rsp_err_in = cwr_rsp_err;
 
   logic        seen_ready;
   logic        seen_resp;
