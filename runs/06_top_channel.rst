@@ -130,7 +130,8 @@ Routing check markers      not finished                 386
 DRC rules broken           not finished                 9 rules, 149 markers
 IR drop VDD, VSS           7.20%, 6.83%                 2.59%, 2.64%
 Mutants, all               25 of 30 (T14)               25 of 30
-Gate simulation            24 of 24                     23 of 24
+Gate simulation            24 of 24                     23 of 24; 24 of 24 after
+                                                        the drive delay (T17-G)
 ========================== ============================ ============================
 
 ::
@@ -159,14 +160,28 @@ scan_in[5], scan_out[14] and tile0_data[104]), and the notch's M7
 pins. The worst data slews are the crossing wires over the upper
 slices, now at both ends behind BUFx12f, which no buffer can split.
 
-The gate simulation of T17's final netlist fails core_reset: after
-the one-edge core reset the done count reads 1 where 2 is expected,
-and the completion queue shows job 7 from before the reset. The same
-run passes on the synthesis netlist, passed on T13's final netlist,
-and the equivalence and RTL checks prove T17's netlist equal to both
-register by register. The cause is not found. A zero-delay race where
-the clk and hclk edges meet at the completion queue's crossing is
-suspected, and not shown.
+The gate simulation of T17's final netlist failed core_reset from all
+four starts: after the long core reset the done count read 1 where 2
+was expected, and the completion queue showed job 7 from before the
+reset. The same run passed on the synthesis netlist, and the
+equivalence and RTL checks prove T17's netlist equal to both register
+by register. A probe that wrote all 20,987 top registers at every
+falling clk edge of both runs found them equal up to cycle 313 and
+apart from cycle 314 on, in the NoC 1 interface, whose registers
+behind clock buffers had taken the NoC model's rsp_valid of the same
+edge. The port models drive on the clock edge; in a run without delays
+the sign-off's simulator let registers behind the tree see that value,
+which a real input, and the RTL, give only at the next edge. In the
+event-driven four-state simulator of the tools layer the two netlists
+kept every register equal over cycles 1 to 7,300 of the same test.
+
+The port models' outputs now reach the converter the bench's drive
+delay (0.2 ns) after the edge, as the AHB driver's already did (commit
+040db9c). On T17's netlist the sign-off's bench, coverage and gatesim
+checks then passed (run T17-G): gatesim 24 of 24, the bench 16 of 16.
+The bench's figures moved, since the RTL's clock gates raced the same
+way: the workload took 2,834 cycles in place of 2,814 and its longest
+scatter 69 cycles in place of 111, at 8,000 rows per 1,000 cycles.
 
 6 Own checks on T17
 ===================
@@ -200,5 +215,7 @@ use (66.0%); it could not measure the cluster skew (RCX-0577).
 The hold and transition ECO has not started. The edge and notch pins
 are not yet placed clear of the grid and on the router's tracks. The
 drop's remaining 2.6% has not been traced to a layer: the analysis
-writes the voltage of cell pins only. The core_reset miss of the final
-netlist is not explained.
+writes the voltage of cell pins only. A trial (T18) that kept the
+top-edge pins two tracks clear of every M5 strap pair was stopped in
+its detailed route with 13,619 markers, most of them M7 shorts of the
+crossing wires over slice 5, and was not taken into the flow.

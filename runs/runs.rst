@@ -80,6 +80,12 @@ B5    bench, twelve runs, one-edge reset    12 passed, 8,000 rows;    c5b27f4
                                             99.8% branches at the top
 M3    mutants, top draw                     25 of 30 all (83%),       c5b27f4
                                             18 of 20 control (90%)
+B6    bench, twelve runs, drive delay on    12 passed, 8,000 rows,    040db9c
+      the port models (T17-G)               2,834 cycles; gate
+                                            simulation of T17's
+                                            netlist 24 of 24
+M4    mutants, top draw                     25 of 30 all (83%),       040db9c
+                                            18 of 20 control (90%)
 ===== ===================================== ========================= ==========
 
 2 Records
