@@ -218,4 +218,8 @@ drop's remaining 2.6% has not been traced to a layer: the analysis
 writes the voltage of cell pins only. A trial (T18) that kept the
 top-edge pins two tracks clear of every M5 strap pair was stopped in
 its detailed route with 13,619 markers, most of them M7 shorts of the
-crossing wires over slice 5, and was not taken into the flow.
+crossing wires over slice 5, and was not taken into the flow. The
+crossing wires with the worst slews run about twice their straight
+length in T17: 422 um from link 2's box (385.7, 474.9 um) to its band
+buffer (386.9, 267.6 um), 208 um apart, on the M6 and M7 that the
+crossing wires are held to.
