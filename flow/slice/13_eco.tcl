@@ -7,6 +7,115 @@ source flow/settings/eco.tcl
 source flow/eco.tcl
 source flow/eco_context.tcl
 
+# ------------------------------------------------------------------
+# Procedures of this stage
+# ------------------------------------------------------------------
+
+# The ECO keeps every register, memory and clock cell as it is, so the
+# stage stops on a change to one.
+proc refuse_frozen_changes {names} {
+  foreach name $names {
+    set cell [get_cells -quiet [string map {\\ {}} $name]]
+    if {[llength $cell] == 1 && ![changeable_cell $cell]} {
+      error "the ECO changed $name, a register, memory or clock cell"
+    }
+  }
+}
+
+# Worst hold slack over the paths through a cell's outputs
+proc hold_through {cell scene} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach path_end [find_timing_paths -through $pin -path_delay min -scenes $scene] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+# Drivers of routed nets that slew over the target take the narrowest
+# stronger cell of the same function that brings the net under it and
+# leaves hold through it above the margin, or as it was where it was
+# less. A register or clock cell keeps its master, and the stage stops
+# where its net slews over the limit itself. The extraction of the
+# routed wires is read by then. Returns the changed cells as name and
+# new master.
+proc strengthen_slow_drivers {slew_target slew_limit hold_scene hold_margin dont_use} {
+  set drivers [dict create]
+  foreach pin [get_pins -quiet */*] {
+    if {[get_property $pin slew_max] <= $slew_target} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+    }
+  }
+  set changed [dict create]
+  dict for {name cell} $drivers {
+    set before [cell_slew $cell]
+    if {![changeable_cell $cell]} {
+      if {$before > $slew_limit} {
+        error "$name drives a net at [format %.1f $before] ps, over the limit, and the ECO may not change it"
+      }
+      puts [format "routed slew: %s left at %.1f ps, a register or clock cell" $name $before]
+      continue
+    }
+    set hold_floor [expr {min($hold_margin, [hold_through $cell $hold_scene])}]
+    set chosen ""
+    set chosen_width 0
+    foreach master [swap_choices $cell $dont_use 4] {
+      set width [[[ord::get_db] findMaster $master] getWidth]
+      if {$chosen ne "" && $width >= $chosen_width} {
+        continue
+      }
+      set original [get_name [get_lib_cells -of_objects $cell]]
+      replace_cell $cell $master
+      set slew [cell_slew $cell]
+      set hold [hold_through $cell $hold_scene]
+      replace_cell $cell $original
+      if {$slew <= $slew_target && $hold >= $hold_floor} {
+        set chosen $master
+        set chosen_width $width
+      }
+    }
+    if {$chosen eq ""} {
+      puts "routed slew: no cell brings $name under [format %.1f $slew_target] ps ([format %.1f $before] ps)"
+      continue
+    }
+    replace_cell $cell $chosen
+    puts [format "routed slew: %s takes %s, %.1f to %.1f ps" $name $chosen $before [cell_slew $cell]]
+    dict set changed $name $chosen
+  }
+  return $changed
+}
+
+# New and resized cells are legalized with every other cell locked,
+# the wires of the nets they touch are destroyed, and the incremental
+# route that the caller opened is closed. Returns the nets routed
+# again.
+proc route_changes {places nets round} {
+  global eco_dir route_bottom_layer route_top_layer
+  lassign [changed_instances $places] added resized moved removed
+  set saved [lock_unchanged $places $resized]
+  detailed_placement
+  restore_status $saved
+  check_placement
+
+  lassign [changed_instances $places] added resized moved removed
+  if {[llength $removed] > 0} {
+    error "the ECO removed [llength $removed] cells of the base, first [lrange $removed 0 4]"
+  }
+  refuse_frozen_changes [concat $added $resized $moved]
+  set touched [destroy_touched_wires $nets [concat $added $resized $moved]]
+  puts "round $round: [llength $added] added, [llength $resized] resized, [llength $moved] moved, $touched nets routed again"
+
+  set suffix [expr {$round == 0 ? "" : "_$round"}]
+  global_route -end_incremental -congestion_report_file $eco_dir/reports/13_eco_congestion$suffix.rpt
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $eco_dir/reports/13_eco_drc$suffix.rpt -verbose 1
+  return $touched
+}
+
 set base_dir build/sfc_slice
 set eco_dir  build/sfc_slice_eco
 set spef_dir $::env(ECO_SPEF_DIR)
@@ -85,6 +194,14 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 set padded [pad_hold_ends $eco_delay_cells $eco_delay_rounds $eco_hold_margin slow]
 puts "hold ends padded: $padded"
 
+# The hold repair works to the margins of every end, and leaves port
+# paths whose setup and hold windows across the placements are
+# narrower than both margins together.
+set port_window [dict create setup_scene slow hold_scene fast \
+  setup_margin $eco_port_setup_margin hold_margin $eco_port_hold_margin \
+  slew_limit [expr {120.0 * (100 - $eco_slew_margin) / 100}]]
+set fitted [fit_port_paths $port_window $eco_port_changes $dont_use_cells]
+
 # Delay cells are weak, so their loads are checked against the
 # transition limit once more.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -93,30 +210,42 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ------------------------------------------------------------------
-# Legalization
+# Legalization and route
 # ------------------------------------------------------------------
 
-lassign [changed_instances $base_places] added resized moved removed
-set saved [lock_unchanged $base_places $resized]
-detailed_placement
-restore_status $saved
-check_placement
+set touched [route_changes $base_places $base_nets 0]
+
+# ------------------------------------------------------------------
+# Routed transitions and port paths
+# ------------------------------------------------------------------
+
+# The route's wires can slew well above the estimate that the repair
+# saw, mostly where a weak cell drives a long wire to a new hold
+# buffer. Each round extracts the routed wires, strengthens such
+# drivers, fits the port paths again, and routes what changed.
+set routed_slew_target [expr {120.0 * (100 - $eco_routed_slew_margin) / 100}]
+for {set round 1} {$round <= $eco_route_rounds} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+  set round_places [placement_snapshot]
+  set round_nets [net_snapshot]
+  global_route -start_incremental
+  set strengthened [strengthen_slow_drivers $routed_slew_target 120.0 fast $eco_hold_margin $dont_use_cells]
+  set refitted [fit_port_paths $port_window $eco_port_changes $dont_use_cells]
+  if {[dict size $strengthened] == 0 && [dict size $refitted] == 0} {
+    global_route -end_incremental
+    puts "round $round: no routed net to strengthen and no port path under the margins"
+    break
+  }
+  incr touched [route_changes $round_places $round_nets $round]
+}
 
 lassign [changed_instances $base_places] added resized moved removed
-if {[llength $removed] > 0} {
-  error "the ECO removed [llength $removed] cells of the base, first [lrange $removed 0 4]"
-}
-set touched [destroy_touched_wires $base_nets [concat $added $resized $moved]]
+refuse_frozen_changes [concat $added $resized $moved]
 puts "changes: [llength $added] added, [llength $resized] resized, [llength $moved] moved, $touched nets routed again"
 
-global_route -end_incremental -congestion_report_file $eco_dir/reports/13_eco_congestion.rpt
-
 # ------------------------------------------------------------------
-# Route and fill
+# Fill
 # ------------------------------------------------------------------
-
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $eco_dir/reports/13_eco_drc.rpt -verbose 1
 
 filler_placement $filler_cells
 global_connect
