@@ -295,3 +295,108 @@ put on the hub's long wires read up to 471 ps (1,956 pins over 120 ps,
 against 2,033 before). No sign-off was run on
 E4. The top's ECO revision needs the base's setup and the crossings'
 transitions closed first.
+
+8 Run E5 on the slice of S12
+============================
+
+E5 ran the slice's ECO stage of commit 1d337cd on the base of S12,
+with S12's sign-off parasitics and T19's arrivals as in E3, on four
+threads. Its whole sign-off (``-j 4 --record``, 31 minutes) passed 28
+checks, frozen, equiv, rtl, slack, DRC and LVS among them, and failed
+one item alone, the pending row that E3 left for the transitions:
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 351 s
+           fail pending/*: nothing fails under the pending row sfc_slice_eco:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 354 s
+   SIGNOFF FAIL sfc_slice_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every slew item passed, with the worst data pin at 107.9 ps at SS
+(``_52723_/A2``, behind the register ``u_front.u_index_bank.out_data[211]``).
+
+The four pins of E3 were not at new hold buffers. The hold repair had
+resized two wire drivers of the base, ``rebuffer7311`` and
+``rebuffer7304`` (BUFx3, RVT), into HB1xp67 delay cells, to slow the
+data into the dense bank of ``u_back.u_banks.g_bank[7]``. Each drives
+35 um of wire to a hold buffer of the base at the bank's pins, and the
+routed wire slewed 139 ps by the router's extraction, where the
+repair's estimate had stayed under 114 ps. The stage now extracts the
+routed wires, gives the driver of every net over 108 ps (10% under
+the limit) the narrowest cell of the same function that brings the net
+under it without taking hold through it below the 4 ps margin, and
+routes the changed nets again, in up to three rounds. A register or
+clock cell is never changed, and the stage stops where one drives a
+net over 120 ps:
+
+::
+
+   routed slew: rebuffer7311 takes HB1xp67_ASAP7_75t_SL, 138.4 to 96.6 ps
+   routed slew: rebuffer7304 takes HB1xp67_ASAP7_75t_SL, 137.2 to 95.7 ps
+   routed slew: u_front.u_index_bank.out_data[211]$_DFFE_PP_ left at 114.6 ps, a register or clock cell
+   round 1: 0 added, 66 resized, 49 moved, 132 nets routed again
+   round 2: 0 added, 6 resized, 3 moved, 12 nets routed again
+   round 3: no routed net to strengthen and no port path under the margins
+
+Four register outputs of the value and index banks stay at 109 to 115
+ps on the router's extraction, and 108 ps or less in sign-off. The
+refusal was seen to stop the stage on a register and on a clock buffer
+that a scratch copy of it resized on purpose.
+
+The placement misses of E3 lay on the input registers of the NoC fill
+and command ports (``fill_data_q``, ``cmd_data_q``) and on
+``rd_addr[23]``. An input must meet hold at FF against slice 3's first
+launch, 169.3 ps after the slice's clk pin, and setup at SS against
+slice 5's last, 391.9 ps after it. In E3 ``fill_data[108]`` kept 4.4
+ps of hold and missed setup by 9.3 ps, and an RVT delay cell takes 2
+to 3 times as long at SS as at FF, so no delay cell fits both. A lower
+threshold voltage costs far less at FF: the input buffer ``input8623``
+as SLVT gains 30.9 ps of setup at SS for 7.2 ps of hold at FF. Each
+port path under 3 ps of setup at SS or 2 ps of hold at FF, in the
+hardest placement, is now fitted by changing the threshold voltage or
+drive of its own cells, one cell or a pair at a time, so that the
+lowest margin of every path through them rises. This ran on 128 paths
+before the route (126 cells) and on the extracted wires after it (55
+paths, then 3). E3's output setup at SS also missed, by 8.4 ps at
+``rd_addr[23]`` in slice 2's placement, which the table in section 6
+leaves out.
+
+The port slack of the worst placement against T19's arrivals is given
+below, in ps, from ``make slice-contexts`` on the router's extraction.
+
+============================== ============ ============
+Port slack                     E3           E5
+============================== ============ ============
+Input hold at FF, u_slice3     -1.4         +3.5
+Output hold at FF, u_slice5    +16.3        +16.4
+Input setup at SS, u_slice5    -10.9        +4.9
+Output setup at SS, u_slice2   -8.4         +14.6
+============================== ============ ============
+
+E5's sign-off figures are compared with E3's below. Power is E3-R's.
+
+================================== =============== ===============
+Figure                             E3              E5
+================================== =============== ===============
+Setup slack, SS (ps)               +23.5           +27.7
+Hold slack, FF (ps)                +8.1            +8.1
+Hold slack, SS (ps)                +20.3           +20.3
+Worst data slew, SS (ps)           140.6           107.9
+Pins over 120 ps, SS               4               0
+Instances added / resized / moved  404 / 635 / 9   404 / 823 / 142
+Share of the base's 52,519         1.98%           2.34% (4%)
+Nets routed again                  1,792           2,122
+SLVT share of cells                2.85%           3.13% (35%)
+Hold buffers, share of cell area   3.31%           3.35% (10%)
+Utilization                        47.68%          47.70% (48%)
+Power (mW)                         18.61           18.62
+================================== =============== ===============
+
+The project's own checks passed on E5: ``check-eco-slice`` (2.34%, the
+19 memories in place), ``slice-contexts``, ``check-targets-eco-slice``
+and the scan shift and four-state simulations of the ECO netlist, and
+``test-check-eco`` and ``test-slice-contexts`` failed their bad inputs
+as they must. The slice's ECO abstract and timing views were written
+again. The stage and all checks ran from copies of the base and of
+T19's arrivals, with make told to take them as built. The top's ECO
+(E4) and flat timing were not run again on E5.

@@ -60,16 +60,16 @@ sfc_slice_eco,bench_scatter_mean_cycles,61.7
 sfc_slice_eco,bench_tile_latency_cycles,8
 sfc_slice_eco,bench_window_end_ns,1997
 sfc_slice_eco,bench_window_start_ns,951
-sfc_slice_eco,cell_area_um2,7302.04
+sfc_slice_eco,cell_area_um2,7307.1
 sfc_slice_eco,core_area_um2,26190.6
 sfc_slice_eco,die_area_um2,26190.6
-sfc_slice_eco,eco_changed_cells,1048
+sfc_slice_eco,eco_changed_cells,1369
 sfc_slice_eco,excepted_endpoints,0
 sfc_slice_eco,exceptions,2
 sfc_slice_eco,hold_slack_ns,0.008095
 sfc_slice_eco,period_ns,1
-sfc_slice_eco,power_mw,18.6099
-sfc_slice_eco,setup_slack_ns,0.023458
+sfc_slice_eco,power_mw,18.6205
+sfc_slice_eco,setup_slack_ns,0.027688
 sfc_slice_eco,synth_cells,37549
 sfc_slice_eco,timed_endpoints,40546
-sfc_slice_eco,wire_length_um,407002
+sfc_slice_eco,wire_length_um,407141
