@@ -197,9 +197,10 @@ puts "hold ends padded: $padded"
 # The hold repair works to the margins of every end, and leaves port
 # paths whose setup and hold windows across the placements are
 # narrower than both margins together.
+set data_slew_limit 120.0   ;# ps, as the ECO revision's constraints set it
 set port_window [dict create setup_scene slow hold_scene fast \
   setup_margin $eco_port_setup_margin hold_margin $eco_port_hold_margin \
-  slew_limit [expr {120.0 * (100 - $eco_slew_margin) / 100}]]
+  slew_limit [expr {$data_slew_limit * (100 - $eco_slew_margin) / 100}]]
 set fitted [fit_port_paths $port_window $eco_port_changes $dont_use_cells]
 
 # Delay cells are weak, so their loads are checked against the
@@ -223,13 +224,13 @@ set touched [route_changes $base_places $base_nets 0]
 # saw, mostly where a weak cell drives a long wire to a new hold
 # buffer. Each round extracts the routed wires, strengthens such
 # drivers, fits the port paths again, and routes what changed.
-set routed_slew_target [expr {120.0 * (100 - $eco_routed_slew_margin) / 100}]
+set routed_slew_target [expr {$data_slew_limit * (100 - $eco_routed_slew_margin) / 100}]
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
   set round_places [placement_snapshot]
   set round_nets [net_snapshot]
   global_route -start_incremental
-  set strengthened [strengthen_slow_drivers $routed_slew_target 120.0 fast $eco_hold_margin $dont_use_cells]
+  set strengthened [strengthen_slow_drivers $routed_slew_target $data_slew_limit fast $eco_hold_margin $dont_use_cells]
   set refitted [fit_port_paths $port_window $eco_port_changes $dont_use_cells]
   if {[dict size $strengthened] == 0 && [dict size $refitted] == 0} {
     global_route -end_incremental
