@@ -61,6 +61,7 @@ E2    lovcen_sfc ECO, routing trial   -184.4    -142,041     +2.3    allowed    
 E3    sfc_slice  ECO, sign-off, whole +23.5     0            +8.1    n/a           0      7,302      n/a     62df9d4
 S12b  sfc_slice  sign-off, whole      +21.4     0            +12.1   n/a           0      7,280      37,549  dbf341c
 E4    lovcen_sfc ECO, routing trial   -133.3    -1,501       -1.3    allowed       636    n/a        n/a     8bc8ef0
+E5    sfc_slice  ECO, sign-off, whole +27.7     0            +8.1    n/a           0      7,307      n/a     1d337cd
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -152,7 +153,7 @@ Record                                  Decision
 07_slice_depth.rst                      Staging window at 24 entries: size, throughput, outline
 08_function_tests.rst                   Mutant survivors traced to the ports, S8 and S10
                                         tested, L4 and L5 measured, mutant 109 caught
-09_eco.rst                              Hold and transition ECO, runs E1 to E3
+09_eco.rst                              Hold and transition ECO, runs E1 to E5
 10_top_clock.rst                        Designed top clock tree, runs C1 to C3
 11_top_pins_crossings.rst               Pins on tracks, straight crossings, regions, drop
 ======================================= ==============================================
