@@ -15,3 +15,9 @@ set_signoff_parts -noise_cures 0
 proc tool_keep_net_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
 }
+
+# Detailed route that takes the given nets first and stops after the
+# given seconds of wall time, with what is left unsettled
+proc tool_detailed_route_first {nets seconds args} {
+  detailed_route {*}$args -first_nets $nets -droute_time_limit $seconds
+}
