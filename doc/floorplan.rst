@@ -181,14 +181,26 @@ the same order.
 ------------------
 
 Every signal of slices 0 to 2 but clk and scan_en crosses the slice
-above it. Over an upper slice the top routes only M7, which is
-vertical, so each crossing is one straight M7 wire on the track at its
-pin's x. A BUFx12f at each end stands on that track: in the band
-channel over the pin, and at the foot of the lower link box, staggered
-over 12 rows. The jogs to the link flops lie in the link box. The M7
-straps keep out of the crossing corridors, from the band channel to
-the top of the link boxes, and a corridor splits where the crossings
-leave a gap of over 10 um, so that straps stand in the gap.
+above it, 541 wires a slice. Over an upper slice the top routes only
+M7, which is vertical, so each crossing is one straight M7 wire of
+about 212 um, and its far end's slew is set by that wire's resistance
+and its coupling to the wires beside it. Each crossing has an M7 track
+of its own, three tracks (0.192 um) from the next, in the pins' order
+and as near the pins as that step allows. The tracks leave three slots
+in each corridor for M7 strap pairs. While the detailed router runs,
+every other M7 track over the upper slice that is clear of the straps
+carries a fence of minimum width, so that each crossing keeps its
+track. Global routing sees no fences, since it would count their
+spacing against the crossings' own tracks.
+
+A BUFx12f at each end stands on the crossing's track: in the band
+channel, and at the foot of the lower link box, staggered over 12
+rows. The jog from a slice pin to its track lies in the band channel,
+on the stub between the pin and the band buffer, and the jogs to the
+link flops lie in the link box, which is widened over the corridor.
+The M7 straps keep out of the crossing corridors, from the band
+channel to the top of the link boxes, and stand in the slots and
+beside the corridors.
 
 4 Placement
 ===========
@@ -238,7 +250,7 @@ Layer       Width    Pitch     Level      Use
 M1, M2      0.018    0.54      both       Rails along the rows
 M5          0.120    4.8       both       Straps, 0.6 over memories
 M6          0.288    5.12      both       Straps, slice supply pins
-M7          0.544    9.6       top        Straps, out of the crossing corridors
+M7          0.544    9.6       top        Straps, out of the crossing corridors but in their slots
 M8, M9      1.800    6.25      top        Mesh, VDD and VSS alternating
 =========== ======== ========= ========== ========================
 

@@ -65,8 +65,9 @@ set m6_m7_cut_pitch         0.078
 set m7_m8_cut_pitch         0.304   ;# a few cuts for each crossing of the dense mesh
 set m8_m9_cut_pitch         0.570
 set tap_distance           25.000
-set corridor_margin          2.000   ;# free M7 beside a crossing corridor, straps kept out
-set corridor_gap            10.000   ;# crossings further apart take corridors of their own
+set corridor_margin          0.300   ;# free M7 beside a crossing corridor, straps kept out
+set corridor_gap             2.000   ;# crossings further apart take corridors of their own
+set crossing_strap_slots        3   ;# M7 strap pairs kept inside each crossing corridor
 
 # ------------------------------------------------------------------
 # Placement
@@ -91,7 +92,7 @@ set concentrator_box_rows       74
 set crossing_buffer       BUFx12f_ASAP7_75t_R
 set crossing_layers          M7     ;# one straight wire from the band channel to the link box
 set crossing_track_layer  M7
-set crossing_tracks_per_wire    1   ;# M7 tracks from one crossing to the next, at least
+set crossing_tracks_per_wire    3   ;# M7 tracks from one crossing to the next, two free between
 set crossing_buffer_rows       12   ;# crossing buffers of one slice, staggered over these rows
 set band_box_margin             4.0
 
@@ -130,6 +131,13 @@ set repair_cap_margin          10   ;# percent
 set setup_margin               10   ;# ps
 set hold_margin                10   ;# ps at FF
 set hold_buffer_percent        10   ;# of instances in each repair; the area share is checked apart
+
+# ------------------------------------------------------------------
+# Fix on the routed top
+# ------------------------------------------------------------------
+set fix_setup_margin           15   ;# ps at SS
+set fix_hold_margin             4   ;# ps over the constraints' uncertainty
+set fix_hold_buffer_percent     2   ;# of instances
 
 # ------------------------------------------------------------------
 # Routing

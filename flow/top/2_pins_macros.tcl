@@ -90,6 +90,8 @@ foreach name $slices {
     $crossing_tracks_per_wire $corridor_gap]
   set corridor_x1 [lindex $corridors 0 0]
   set corridor_x2 [lindex $corridors end 1]
+  set corridor_span($index) [list [expr {$corridor_x1 - $band_box_margin}] \
+    [expr {$corridor_x2 + $band_box_margin}]]
   set band_box($index) [list [expr {min($pin_x1, $corridor_x1) - $band_box_margin}] $band_y1 \
     [expr {max($pin_x2, $corridor_x2) + $band_box_margin}] $band_y2]
   lappend band_slices $name
@@ -363,6 +365,10 @@ foreach name $slices {
   set y1 [expr {$upper_y + $slice_height + $slice_keepout}]
   if {[lindex $site_bands $index] eq "lower"} {
     set y1 [expr {$y1 + $link_box_rows * $row_height}]
+    # The crossings' top buffers stand in this box over their tracks
+    lassign $corridor_span($index) span_x1 span_x2
+    set x1 [expr {min($x1, $span_x1)}]
+    set x2 [expr {max($x2, $span_x2)}]
   }
   set y2 [expr {$y1 + $link_box_rows * $row_height}]
   set region [odb::dbRegion_create $block link$index]
@@ -404,23 +410,26 @@ foreach name $slices {
 # reach over a slice, so that they are priced as they will be routed.
 #
 # Over the upper slice a crossing wire has only M7, which runs one way,
-# so it can only be one straight wire. Each crossing takes the M7 track
-# at its pin's x (crossing_tracks), and both its buffers stand on that
-# track, staggered over a few rows because a buffer is wider than the
-# pin pitch: the band buffer over the pin, and the buffer at its top
-# end in the link box. Every jog is then left to the nets between the
-# link buffers and the link flops, in the top channel. The buffers stay
-# fixed until the scan flops are placed. A non-default rule of double
-# spacing was tried on these wires with every second track of a
-# corridor: global routing charged each of them more than two tracks
-# and sent most of them round the corridor (median 1.34 times their
-# straight length, against 1.01 without the rule), and the jogs from
-# the pins to the spread tracks crowded the band channel.
+# so it can only be one straight wire, and its far end's slew is set by
+# that wire's resistance and the coupling to its neighbours. Each
+# crossing takes an M7 track of its own with two free tracks to the next
+# (crossing_tracks), which halves the coupling of neighbours on adjacent
+# tracks, and the free tracks are fenced (3_pdn) so that the router
+# keeps every crossing on its track. Both buffers stand on the track,
+# staggered over a few rows because a buffer is wider than the track
+# step: the band buffer in the band channel, and the buffer at the top
+# end in the link box. The jog from a slice pin to its track is left to
+# the stub between the pin and the band buffer. A non-default rule of
+# double spacing was tried instead: global routing charged each wire
+# more than two tracks and sent most of them round the corridor (median
+# 1.34 times their straight length, against 1.01 without the rule).
 set band_y [expr {($band_y1 + $band_y2) / 2}]
 set first_row [lindex [$block getRows] 0]
 set site_width [expr {[[$first_row getSite] getWidth] / double($dbu)}]
 set row_origin [expr {[lindex [$first_row getOrigin] 1] / double($dbu)}]
 set buffer_width [expr {[[[ord::get_db] findMaster $crossing_buffer] getWidth] / double($dbu)}]
+set input_box [[[[ord::get_db] findMaster $crossing_buffer] findMTerm A] getBBox]
+set input_offset [expr {([$input_box xMin] + [$input_box xMax]) / 2.0 / $dbu}]
 set first_buffer_row [expr {$row_origin + $row_height * \
   round(($band_y - $crossing_buffer_rows * $row_height / 2 - $row_origin) / $row_height)}]
 proc row_orient {y} {
@@ -446,6 +455,7 @@ foreach name $band_slices {
     set net [$iterm getNet]
     set x [dict get $tracks $pin]
     set buffer_x [expr {$site_width * round(($x - $buffer_width / 2) / $site_width)}]
+    set input_x [expr {$site_width * round(($x - $input_offset) / $site_width)}]
     set buffer_y [expr {$first_buffer_row + ($order % $crossing_buffer_rows) * $row_height}]
     set link_buffer_y [expr {$row_origin + $row_height * \
       (ceil(($link_y1($index) - $row_origin) / $row_height - 1e-6) + $order % $crossing_buffer_rows)}]
@@ -454,11 +464,13 @@ foreach name $band_slices {
     if {[$iterm isInputSignal]} {
       set driver [[$net getFirstOutput] getInst]
       set buffer [insert_buffer -buffer_cell $crossing_buffer -load_pins [list $name/$pin] \
-        -location [list $buffer_x $buffer_y] -buffer_name band${index}_buf -net_name band${index}_net]
+        -location [list $input_x $buffer_y] -buffer_name band${index}_buf -net_name band${index}_net]
       set source [insert_buffer -buffer_cell $crossing_buffer -net $crossing \
         -location [list $buffer_x $link_buffer_y] -buffer_name link${index}_buf -net_name link${index}_net]
       set_dont_touch [$source getName]
       set far [$block findInst [$source getName]]
+      set band_x $input_x
+      set far_x $buffer_x
     } else {
       set buffer [insert_buffer -buffer_cell $crossing_buffer -net $crossing \
         -location [list $buffer_x $buffer_y] -buffer_name band${index}_buf -net_name band${index}_net]
@@ -468,18 +480,23 @@ foreach name $band_slices {
       set_dont_touch [$far getName]
       set far [$block findInst [$far getName]]
       set crossing [[[[$block findInst [$buffer getName]] findITerm Y] getNet] getName]
+      set band_x $buffer_x
+      set far_x $input_x
     }
 
     # The buffer at the crossing's top end stands in the link box over
     # the same track, so the crossing itself is one straight M7 wire
-    # and the jog to the link flops is left to the top channel.
+    # and the jog to the link flops is left to the top channel. The
+    # buffer that the crossing drives has its narrow input pin under the
+    # track, and the driving one its wide output pin, so that the router
+    # finds the crossing's own track the nearest at both ends.
     $link_region($index) addInst $far
     $far setOrient [row_orient $link_buffer_y]
-    $far setLocation [expr {round($buffer_x * $dbu)}] [expr {round($link_buffer_y * $dbu)}]
+    $far setLocation [expr {round($far_x * $dbu)}] [expr {round($link_buffer_y * $dbu)}]
     $far setPlacementStatus FIRM
     set_dont_touch [$buffer getName]
     [$block findInst [$buffer getName]] setOrient [row_orient $buffer_y]
-    [$block findInst [$buffer getName]] setLocation [expr {round($buffer_x * $dbu)}] [expr {round($buffer_y * $dbu)}]
+    [$block findInst [$buffer getName]] setLocation [expr {round($band_x * $dbu)}] [expr {round($buffer_y * $dbu)}]
     [$block findInst [$buffer getName]] setPlacementStatus FIRM
     keep_net_layers [list $crossing] $crossing_layers
     lappend buffered $buffer

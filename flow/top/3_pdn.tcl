@@ -98,6 +98,15 @@ foreach obstruction $corridor_blocks {
   odb::dbObstruction_destroy $obstruction
 }
 
+# Fences over each upper slice stay until the detailed router is done
+set fence_count 0
+foreach {lower upper} {u_slice0 u_slice3 u_slice1 u_slice4 u_slice2 u_slice5} {
+  set fences [crossing_fences [$block findInst $lower] [$block findInst $upper] \
+    $crossing_track_layer $crossing_tracks_per_wire]
+  incr fence_count [llength $fences]
+}
+puts "crossing fences: $fence_count"
+
 # ------------------------------------------------------------------
 # Signal pins onto tracks
 # ------------------------------------------------------------------

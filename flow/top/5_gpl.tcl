@@ -156,13 +156,20 @@ foreach {chain first last} $chain_ends {
 # The chains follow the placement, so no second placement is run; one
 # without timing undid the timing-driven placement's gains. Legal places
 # let the checks and the tap rule judge real rows. The crossing
-# buffers, fixed on their tracks so far, are legalized with the rest.
+# buffers, fixed on their tracks so far, are legalized with the rest
+# and fixed again, because later legalizations moved them up to 6 um
+# off their tracks (run T19).
+set crossing_buffers {}
 foreach inst [$block getInsts] {
   if {[regexp {^(band|link|cross)[0-9]+_buf} [$inst getName]]} {
     $inst setPlacementStatus PLACED
+    lappend crossing_buffers $inst
   }
 }
 detailed_placement
+foreach inst $crossing_buffers {
+  $inst setPlacementStatus FIRM
+}
 check_placement
 
 # ------------------------------------------------------------------

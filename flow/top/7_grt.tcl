@@ -30,9 +30,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 
-# Every other M7 track of a crossing corridor carries a crossing wire,
-# so M7 keeps its whole capacity in the corridors and the usual margin
-# everywhere else: over the other slices, the hub and the channels.
+# M7 keeps its whole capacity in the crossing corridors from the band
+# channel to the link boxes and the usual margin everywhere else: over
+# the other slices, the hub and the channels.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# 8_route.tcl  Top detailed route, fill and final views
+# 8_detail.tcl  Top detailed route and fill
 # ------------------------------------------------------------------
 source flow/common.tcl
 source flow/settings/top.tcl
@@ -36,25 +36,52 @@ check_placement
 # Detailed route
 # ------------------------------------------------------------------
 
+# The crossings go first, each onto an open track between the fences.
+# Without that a few of them met on one track and stayed there to the
+# end of the route (six of 1,623 in run T20f). The fenced route is cut
+# short, and a second route without the fences settles what it left.
+set block [ord::get_db_block]
+set crossing_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(cross|link)[0-9]+_buf} [$inst getName]]} {
+    lappend crossing_nets [[[$inst findITerm [expr {[string match cross* [$inst getName]] ? "A" : "Y"}]] getNet] getName]
+  }
+}
+puts "crossing nets: [llength $crossing_nets]"
+set fenced_route_seconds 600
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route_first $crossing_nets $fenced_route_seconds \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc build/lovcen_sfc/reports/8_detail_fenced_drc.rpt -verbose 1
+
+set crossing_layer [[[ord::get_db] getTech] findLayer $crossing_track_layer]
+set fences 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $crossing_layer && [$box getDX] == [$crossing_layer getWidth]} {
+    odb::dbObstruction_destroy $obstruction
+    incr fences
+  }
+}
+puts "crossing fences removed: $fences"
+
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc build/lovcen_sfc/reports/8_route_drc.rpt -verbose 1
+  -output_drc build/lovcen_sfc/reports/8_detail_drc.rpt -verbose 1
 
 # ------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------
 
-# The DEF is written ahead of extraction, which drops the router's
-# patches from the database.
-stage_done build/lovcen_sfc/8_route.odb
-write_def build/lovcen_sfc/final.def
-write_verilog build/lovcen_sfc/final.v
+# The database is written ahead of extraction, which drops the
+# router's patches from it.
+stage_done build/lovcen_sfc/8_detail.odb
 
 # ------------------------------------------------------------------
 # Reports on extracted wires
 # ------------------------------------------------------------------
 
-check_antennas -report_file build/lovcen_sfc/reports/8_antenna.rpt
+check_antennas -report_file build/lovcen_sfc/reports/8_detail_antenna.rpt
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_design_area
 report_clock_skew
