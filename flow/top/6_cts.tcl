@@ -141,6 +141,42 @@ proc sinks_below {net} {
   return $sinks
 }
 
+# Moves the tree builder's buffers below a net to the centre of their
+# loads, the leaves first. A repeater, whose one load is a clock cell,
+# stays where it is, so that long branches keep their repeaters.
+proc centre_tree_buffers {net} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![clock_cell $inst]} {
+      continue
+    }
+    set out_net [[cell_output $inst] getNet]
+    incr moved [centre_tree_buffers $out_net]
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach load [$out_net getITerms] {
+      if {![$load isOutputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+        set last [$load getInst]
+      }
+    }
+    if {$count == 1 && [clock_cell $last]} {
+      continue
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved
+  }
+  return $moved
+}
+
 # Gated nets below a net, which the tree builder must be given by name
 proc gated_nets_below {net} {
   set nets {}
@@ -353,7 +389,7 @@ proc balance_units {names targets title} {
       break
     }
     detailed_placement
-    estimate_parasitics -placement
+    refresh_parasitics
     set arrivals [unit_arrivals $names]
     foreach name $names {
       set added [expr {[llength [dict get $unit_pads $name]] - [dict get $counts $name]}]
@@ -365,29 +401,112 @@ proc balance_units {names targets title} {
   }
 }
 
+# Parasitics from the placement, or from global routes that are kept
+# up to date in an incremental session
+proc refresh_parasitics {} {
+  global parasitics_source
+  if {$parasitics_source eq "global_routing"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Balance time of a unit less the pads that it has, which is as early
+# as it can be made
+proc unit_floor {name times} {
+  global unit_pads pad_delay
+  return [expr {[balance_time $times] - $pad_delay * [llength [dict get $unit_pads $name]]}]
+}
+
+# Gates first, each against the latest group of its own tap, and then
+# the taps of each clock against the latest tap of that clock. Where
+# units have pads from an earlier pass, the target is the latest that
+# one of them can be made, so that pads come off as well as on.
+proc balance_tree {title} {
+  global tap_inputs tap_gates tap_direct tap_clocks fast_scale
+  foreach clock [lsort -unique [dict values $tap_clocks]] {
+    set tap_names {}
+    dict for {group name} $tap_clocks {
+      if {$name eq $clock} {
+        lappend tap_names $group
+      }
+    }
+    set slow_sum 0.0
+    set fast_sum 0.0
+    dict for {group times} [unit_arrivals $tap_names] {
+      set slow_sum [expr {$slow_sum + [lindex $times 0]}]
+      set fast_sum [expr {$fast_sum + [lindex $times 1]}]
+    }
+    set fast_scale [expr {$slow_sum / $fast_sum}]
+    puts [format "%s %s: fast arrivals scaled by %.3f" $title $clock $fast_scale]
+
+    set gate_targets [dict create]
+    set gate_names {}
+    foreach group $tap_names {
+      set gates [dict get $tap_gates $group]
+      if {[llength $gates] == 0} {
+        continue
+      }
+      set latest -1e9
+      dict for {name times} [unit_arrivals $gates] {
+        set latest [expr {max($latest, [unit_floor $name $times])}]
+      }
+      set direct [dict get $tap_direct $group]
+      if {[llength $direct] > 0} {
+        set latest [expr {max($latest, [balance_time [mean_arrival $direct]])}]
+      }
+      foreach name $gates {
+        dict set gate_targets $name $latest
+        lappend gate_names $name
+      }
+    }
+    balance_units $gate_names $gate_targets "$title $clock gates"
+
+    set arrivals [unit_arrivals $tap_names]
+    report_units "$title $clock taps before balancing" $tap_names $arrivals
+    set target -1e9
+    dict for {group times} $arrivals {
+      set target [expr {max($target, [unit_floor $group $times])}]
+    }
+    puts [format "%s %s balance target %.1f ps" $title $clock $target]
+    set tap_targets [dict create]
+    foreach group $tap_names {
+      dict set tap_targets $group $target
+    }
+    balance_units $tap_names $tap_targets "$title $clock taps"
+    report_units "$title $clock taps after balancing" $tap_names [unit_arrivals $tap_names]
+  }
+}
+
 # ------------------------------------------------------------------
 # Clock sinks by group
 # ------------------------------------------------------------------
 
 set clock_net [[$block findBTerm clk] getNet]
+set hclk_net [[$block findBTerm hclk] getNet]
 
 # Gates move to the centre of their registers, so that every gated
 # subtree is local. A gate left where placement put it drove registers
 # 120 um away through one buffer, 140 ps after the rest of its tap.
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+foreach net [list $clock_net $hclk_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set gated [sinks_below [[cell_output $inst] getNet]]
+    foreach sink $gated {
+      lassign [[$sink getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $gated]}] [expr {$sum_y / [llength $gated]}]
   }
-  set sum_x 0
-  set sum_y 0
-  set gated [sinks_below [[cell_output $inst] getNet]]
-  foreach sink $gated {
-    lassign [[$sink getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $inst setLocation [expr {$sum_x / [llength $gated]}] [expr {$sum_y / [llength $gated]}]
 }
 detailed_placement
 
@@ -395,32 +514,41 @@ detailed_placement
 # unit and by kind, so that registers behind a gate, behind a wide gate
 # (which takes a deeper tree) and without one can be timed apart. The
 # hub's small units share one tap. Gates that synthesis added belong
-# to the unit of most of their registers.
+# to the unit of most of their registers. The sinks of hclk are split
+# by kind alone.
 set groups [dict create]
+set tap_clocks [dict create]
 set anchors [dict create]
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    dict lappend groups [$inst getName] $iterm
-    continue
-  }
-  set kind flops
-  set units {}
-  if {[string match ICG* [$master getName]]} {
-    set gated [sinks_below [[cell_output $inst] getNet]]
-    set kind [expr {[llength $gated] >= $wide_gate_sinks ? "wide_gates" : "gates"}]
-    foreach sink $gated {
-      dict incr units [lindex [split [[$sink getInst] getName] .] 0]
+foreach {clock net} [list clk $clock_net hclk $hclk_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict lappend groups [$inst getName] $iterm
+      dict set tap_clocks [$inst getName] $clock
+      continue
     }
-    set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $units] 0]
-  } else {
-    set unit [lindex [split [$inst getName] .] 0]
+    set kind flops
+    set units {}
+    if {[string match ICG* [$master getName]]} {
+      set gated [sinks_below [[cell_output $inst] getNet]]
+      set kind [expr {[llength $gated] >= $wide_gate_sinks ? "wide_gates" : "gates"}]
+      foreach sink $gated {
+        dict incr units [lindex [split [[$sink getInst] getName] .] 0]
+      }
+      set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $units] 0]
+    } else {
+      set unit [lindex [split [$inst getName] .] 0]
+    }
+    if {$unit in $hub_units && $unit ni $hub_port_units} {
+      set unit hub
+    }
+    if {$clock eq "hclk"} {
+      set unit hclk
+    }
+    dict lappend groups ${unit}_$kind $iterm
+    dict set tap_clocks ${unit}_$kind $clock
   }
-  if {$unit in $hub_units && $unit ni $hub_port_units} {
-    set unit hub
-  }
-  dict lappend groups ${unit}_$kind $iterm
 }
 
 # A tap's anchor is its slice pin, or the centre of its registers
@@ -566,8 +694,11 @@ puts "clock trunk: [llength $nodes] nodes, top row at [format %.2f $top_row] um,
 # Taps
 # ------------------------------------------------------------------
 
-# Each group hangs on the trunk node nearest its anchor through a tap
-# buffer of its own, and its sinks move from the port's net to the tap.
+# Each group of clk hangs on the trunk node nearest its anchor through
+# a tap buffer of its own, and its sinks move from the port's net to
+# the tap. The taps of hclk stand at the hclk port.
+lassign [box_microns [[$block findBTerm hclk] getBBox]] x0 y0 x1 y1
+set hclk_node [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $hclk_net]
 set tap_inputs [dict create]
 set tap_nets {}
 set trunk_insts [list $root]
@@ -576,14 +707,16 @@ foreach node [lrange $nodes 1 end] {
 }
 dict for {group iterms} $groups {
   lassign [dict get $anchors $group] anchor_x anchor_y
-  set best {}
+  set best $hclk_node
   set best_distance 1e9
-  foreach node $nodes {
-    lassign $node x y net
-    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-    if {$distance < $best_distance} {
-      set best $node
-      set best_distance $distance
+  if {[dict get $tap_clocks $group] eq "clk"} {
+    foreach node $nodes {
+      lassign $node x y net
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+      if {$distance < $best_distance} {
+        set best $node
+        set best_distance $distance
+      }
     }
   }
   lassign $best x y net
@@ -612,21 +745,68 @@ detailed_placement
 # Leaf trees
 # ------------------------------------------------------------------
 
-# Only the taps' nets, the gated nets below them and the hclk tree are
-# built, so that the trunk stays as placed. Gated branches are built
-# as trees of their own and balanced with the pads below.
+# Only the taps' nets and the gated nets below them are built, so that
+# the trunk stays as placed. Gated branches are built as trees of their
+# own and balanced with the pads below.
 set build_nets $tap_nets
 foreach net $tap_nets {
   set build_nets [concat $build_nets [gated_nets_below $net]]
 }
-set hclk_net [[$block findBTerm hclk] getNet]
-set build_nets [concat $build_nets [list $hclk_net] [gated_nets_below $hclk_net]]
 set build_names [lmap net $build_nets {$net getName}]
 puts "leaf trees on [llength $build_names] nets"
 
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -clk_nets $build_names -max_skew $cts_max_skew -max_slew $cts_max_slew
 set_propagated_clock [all_clocks]
+
+# The tree builder puts its buffers where rows have room, which in the
+# full hub is at its edges: the leaf buffers of the write port's lanes
+# stood 55 to 70 um from their registers. Every buffer that it added
+# moves to the centre of its loads, joins the region that it then lies
+# in, and is legalized there.
+set moved 0
+foreach net $tap_nets {
+  incr moved [centre_tree_buffers $net]
+}
+puts "tree buffers moved to their loads: $moved"
+join_regions
+detailed_placement
+
+# ------------------------------------------------------------------
+# Gate drive
+# ------------------------------------------------------------------
+
+# A gate that drives its registers without a buffer takes the next
+# larger cell until the slowest slew at them is within the leaf target.
+# The write port's address gates drove 14 registers each at 62 ps at TT
+# in run T19.
+estimate_parasitics -placement
+set sized_gates 0
+foreach net $tap_nets {
+  foreach gate [gates_below $net] {
+    set loads {}
+    foreach iterm [[[cell_output $gate] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && ![clock_cell [$iterm getInst]]} {
+        lappend loads [sta::db_to_sta_pin $iterm]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    while {1} {
+      set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max_rise}]]
+      regexp {^(ICGx[0-9]+)(_.*)$} [[$gate getMaster] getName] -> size suffix
+      set next [lsearch -exact $clock_gate_sizes $size]
+      if {$slew <= $cts_max_slew || $next < 0 || $next == [llength $clock_gate_sizes] - 1} {
+        break
+      }
+      $gate swapMaster [$db findMaster [lindex $clock_gate_sizes [expr {$next + 1}]]$suffix]
+      incr sized_gates
+      estimate_parasitics -placement
+    }
+  }
+}
+puts "gate drive: $sized_gates steps up"
 detailed_placement
 
 # ------------------------------------------------------------------
@@ -676,54 +856,23 @@ foreach inst $trunk_insts {
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
-set tap_names [dict keys $tap_inputs]
-set arrivals [unit_arrivals $tap_names]
-set slow_sum 0.0
-set fast_sum 0.0
-dict for {group times} $arrivals {
-  set slow_sum [expr {$slow_sum + [lindex $times 0]}]
-  set fast_sum [expr {$fast_sum + [lindex $times 1]}]
-}
-set fast_scale [expr {$slow_sum / $fast_sum}]
-puts [format "fast arrivals scaled by %.3f" $fast_scale]
+set parasitics_source placement
+balance_tree placement
 
-# Gates first, each against the latest group of its own tap
-set gate_targets [dict create]
-set gate_names {}
-dict for {group gates} $tap_gates {
-  if {[llength $gates] == 0} {
-    continue
-  }
-  set latest -1e9
-  set arrivals [unit_arrivals $gates]
-  dict for {name times} $arrivals {
-    set latest [expr {max($latest, [balance_time $times])}]
-  }
-  set direct [dict get $tap_direct $group]
-  if {[llength $direct] > 0} {
-    set latest [expr {max($latest, [balance_time [mean_arrival $direct]])}]
-  }
-  foreach name $gates {
-    dict set gate_targets $name $latest
-    lappend gate_names $name
-  }
-}
-balance_units $gate_names $gate_targets gates
-
-# Then the taps, against the latest tap
-set arrivals [unit_arrivals $tap_names]
-report_units "taps before balancing" $tap_names $arrivals
-set target -1e9
-dict for {group times} $arrivals {
-  set target [expr {max($target, [balance_time $times])}]
-}
-puts [format "balance target %.1f ps" $target]
-set tap_targets [dict create]
-foreach group $tap_names {
-  dict set tap_targets $group $target
-}
-balance_units $tap_names $tap_targets taps
-report_units "taps after balancing" $tap_names [unit_arrivals $tap_names]
+# Placement estimates put the groups of run T19 up to 41 ps from where
+# the routed tree put them (the write port's lanes early, slice links 2
+# and 5 late), because the wires of the tree and the trunk take other
+# layers and ways once routed. Global routes came within 16 ps, so the
+# pads are set once more on a global route of every net, which is kept
+# up to date incrementally while pads come and go.
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -allow_congestion
+global_route -start_incremental
+set parasitics_source global_routing
+estimate_parasitics -global_routing
+balance_tree "global routes"
+global_route -end_incremental
+set parasitics_source placement
 
 dict for {name pads} $unit_pads {
   foreach pad $pads {
