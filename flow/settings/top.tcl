@@ -115,7 +115,7 @@ set hub_port_units    {u_noc0 u_noc1 u_cwr}
 set wide_gate_sinks           64   ;# registers behind a gate that takes a deeper tree
 set pad_delay                 30   ;# ps, first guess for one pad buffer at SS
 set pad_rounds                 4
-set fast_weight             0.25   ;# share of the fast corner in the balance
+set fast_weight             0.40   ;# share of the fast corner in the balance
 set cts_max_skew              60   ;# ps, inside one leaf tree
 set cts_max_slew              50   ;# ps at the sinks, under the 60 ps limit at TT
 set cts_wire_layer            M5

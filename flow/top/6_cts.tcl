@@ -29,6 +29,24 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# The crossing buffers at both ends of the M7 crossings are held while
+# this stage legalizes its clock cells among them, and released at its
+# end. Shifted by a micron, two crossings can take one track of a full
+# corridor.
+set crossing_insts {}
+foreach region [$block getRegions] {
+  if {![regexp {^(band|link)[0-9]+$} [$region getName]]} {
+    continue
+  }
+  foreach inst [$region getRegionInsts] {
+    if {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq $crossing_buffer && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend crossing_insts $inst
+    }
+  }
+}
+puts "crossing buffers held: [llength $crossing_insts]"
+
 # ------------------------------------------------------------------
 # Design repair
 # ------------------------------------------------------------------
@@ -934,4 +952,7 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
 
+foreach inst $crossing_insts {
+  $inst setPlacementStatus PLACED
+}
 stage_done build/lovcen_sfc/6_cts.odb
