@@ -119,7 +119,6 @@ set fast_weight             0.40   ;# share of the fast corner in the balance
 set cts_max_skew              60   ;# ps, inside one leaf tree
 set cts_max_slew              50   ;# ps at the sinks, under the 60 ps limit at TT
 set cts_wire_layer            M5
-set clock_gate_sizes         {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set dont_use_cells           {SDF* ICG* DFF* *x1p*_ASAP7*}
 set port_buffer              BUFx2_ASAP7_75t_R
 

@@ -791,43 +791,6 @@ join_regions
 detailed_placement
 
 # ------------------------------------------------------------------
-# Gate drive
-# ------------------------------------------------------------------
-
-# A gate that drives its registers without a buffer takes the next
-# larger cell until the slowest slew at them is within the leaf target.
-# The write port's address gates drove 14 registers each at 62 ps at TT
-# in run T19.
-estimate_parasitics -placement
-set sized_gates 0
-foreach net $tap_nets {
-  foreach gate [gates_below $net] {
-    set loads {}
-    foreach iterm [[[cell_output $gate] getNet] getITerms] {
-      if {![$iterm isOutputSignal] && ![clock_cell [$iterm getInst]]} {
-        lappend loads [sta::db_to_sta_pin $iterm]
-      }
-    }
-    if {[llength $loads] == 0} {
-      continue
-    }
-    while {1} {
-      set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max_rise}]]
-      regexp {^(ICGx[0-9]+)(_.*)$} [[$gate getMaster] getName] -> size suffix
-      set next [lsearch -exact $clock_gate_sizes $size]
-      if {$slew <= $cts_max_slew || $next < 0 || $next == [llength $clock_gate_sizes] - 1} {
-        break
-      }
-      $gate swapMaster [$db findMaster [lindex $clock_gate_sizes [expr {$next + 1}]]$suffix]
-      incr sized_gates
-      estimate_parasitics -placement
-    }
-  }
-}
-puts "gate drive: $sized_gates steps up"
-detailed_placement
-
-# ------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------
 
