@@ -840,12 +840,11 @@ foreach inst $trunk_insts {
 set parasitics_source placement
 balance_tree placement
 
-# Placement estimates put the groups of run T19 up to 41 ps from where
-# the routed tree put them (the write port's lanes early, slice links 2
-# and 5 late), because the wires of the tree and the trunk take other
-# layers and ways once routed. Global routes came within 16 ps, so the
-# pads are set once more on a global route of every net, which is kept
-# up to date incrementally while pads come and go.
+# Against the mean, placement estimates put the groups of run T19 up
+# to 61 ps from their routed arrivals (the write port's gated registers
+# early, slice links 2 and 5 late), and global routes up to 29 ps. The
+# pads are therefore set once more on a global route of every net,
+# which is kept up to date incrementally while pads come and go.
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -allow_congestion
 global_route -start_incremental
