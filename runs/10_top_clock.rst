@@ -175,3 +175,151 @@ registers now arrive with the mean, and hold repair met the rest.
   figures are read from its timing reports and were not judged by the
   clocks check. Routing, DRC, LVS and the other checks were not run on
   C2 or C3.
+
+6 Runs C4 and C5: the clock misses of run T19
+=============================================
+
+6.1 Cause
+---------
+
+Run T19 routed the top with the stage of C2. Its sign-off
+(``signoff run signoff/lovcen_sfc.toml``, commit 329bdc8) failed the
+clocks check by small margins and the slack check on the NoC hold
+registers:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/hclk: 0.12671 ns (at most 0.125), u_ahb_regs.done_entry[73]$_SDFF_PP0_/CLK at 0.3523, mean 0.479
+   fail port_skew/func/SS/clk: 0.050811 ns (at most 0.05), u_noc0.noc_req_addr[10]$_DFFE_PP_/CLK at 0.8981, mean 0.8473
+   fail port_skew/func/FF/clk: 0.062356 ns (at most 0.05), u_cwr.gen_lane[0].lane_data_n[72]$_DFF_P_/CLK at 0.4182, mean 0.4805
+   fail slew/func/TT: 62.286 ps (at most 60), u_cwr.cwr_addr[20]$_DFFE_PP_/CLK; 8 of 20987 pins over
+   fail hold/func/SS: -0.012185 ns (at least 0), noc0_rsp_data[409] to u_noc0.gen_hold[2].beat[409]$_DFF_P_/D
+
+The sink arrivals of that sign-off, grouped by tap and gate and set
+against the stage's own estimates of the same database, gave four
+causes.
+
+- hclk was left to one call of the tree builder. Its 181 registers
+  without a gate arrived 125 ps before the mean at SS, and the four
+  gated entries of the descriptor FIFO 36 ps after it.
+- The hub is full, so the tree builder put the buffers of its leaf
+  trees at or beyond the hub's edges (x = 438.8 and 571.5 um). The leaf
+  buffers of the compressed write port's lanes stood 55 to 70 um from
+  their registers, and the buffer that drove cwr_addr[14:25] stood in
+  the channel west of the hub, at 67 to 74 ps of slew at SS.
+- The pads were set on placement estimates. Against the mean, these put
+  groups up to 61 ps from their routed arrivals (the write port's gated
+  registers early, slice links 2 and 5 late). A global route of the
+  same database came within 29 ps.
+- The NoC hold registers of noc0 came 23 to 35 ps after the mean at
+  SS and 5 to 17 ps before it at FF, and their input budget counts from
+  the mean, so hold failed at SS.
+
+6.2 Changes
+-----------
+
+The clock stage now splits hclk into taps by kind at the hclk port and
+balances them with pads, like the taps of clk. After the tree builder,
+every buffer that it added moves to the centre of its loads (repeaters
+with one clock cell as their load excepted) and joins the region that
+it then lies in. The pads are set on placement estimates as before and
+then again on a global route of every net, kept up to date
+incrementally, with the target at the latest that a unit can be made,
+so that pads come off as well as on. The share of the fast corner in
+the balance went from 0.25 to 0.40. The crossing buffers are held FIRM
+while the stage legalizes and released at its end.
+
+6.3 Runs
+--------
+
+Both runs started from T19's global placement (its 5_gpl.odb) and ran
+on 4 threads. The stage of C5 is that of commit ce02118; commit 34af612
+drops a gate sizing step that had changed no cell in C5, and a rerun of
+its stage gave the same balance targets and tap arrivals.
+
+===== ============================================ ==========================================
+Run   Flow                                         Outcome
+===== ============================================ ==========================================
+C4    hclk taps, leaf buffers at their loads,      detailed route stopped by hand after the
+      pads set again on global routes, fast        fourth pass with 17,943 markers, nearly
+      share 0.25 (commit d7c03e9)                  all M7 shorts between two crossings on
+                                                   one corridor track
+C5    C4 with the fast share at 0.40 and the       routed with no marker; sign-off of clocks
+      crossing buffers held in the stage           and slack below
+===== ============================================ ==========================================
+
+C5 was judged by ``signoff run signoff/lovcen_sfc.toml --only
+clocks,slack -j 4 --out build/signoff_clock`` and by
+``scripts/check_targets.tcl`` at the top level (CHECK_DB =
+build/lovcen_sfc/8_route.odb, run outside make on one thread).
+
+6.4 Before and after
+--------------------
+
+The table below compares the sign-off of T19 with that of C5, in ps.
+Port skew is the clocks check's figure, the widest distance of a port
+register from the mean arrival of its clock. Cluster skew and hold
+buffers are the target check's figures.
+
+=============================== ==================== ====================
+Figure                          T19                  C5
+=============================== ==================== ====================
+Port skew clk SS / TT / FF      50.8 / 57.3 / 62.4   64.7 / 29.9 / 40.4
+Port skew hclk SS / TT / FF     126.7 / 89.6 / 69.2  22.1 / 9.6 / 10.5
+Clock slew TT (limit 60 ps)     62.3, 8 pins over    33.4, none over
+Setup WNS SS                    -24.0, 3 ends        -12.3, 1 end
+Hold WNS SS                     -12.2, 20 ends       -6.3, 7 ends
+Hold WNS TT / FF                +6.3 / +0.3          +9.7 / +8.6
+Cluster skew (limit 100 ps)     210.2                237.5
+Hold buffers                    14,478, 6.47%        13,127, 5.80%
+Pad cells                       1,144                886
+Mean clk arrival SS / TT / FF   847 / 616 / 481      818 / 595 / 464
+Mean hclk arrival SS / TT / FF  479 / 362 / 292      582 / 424 / 332
+Router markers                  0                    0
+=============================== ==================== ====================
+
+The port registers of clk of the groups that bound the figure are
+given below, in ps from the mean of each corner.
+
+================== ============== ============== ==============
+Port registers     C5 SS          C5 TT          C5 FF
+================== ============== ============== ==============
+noc0 hold          +30 to +65     +5 to +30      -9 to +12
+noc0 other         +29 to +52     +2 to +23      -11 to +9
+cwr lanes          +6 to +41      -26 to -3      -40 to -25
+concentrator 0     -48 to -25     -19 to -5      -4 to +6
+link 3             -44 to -37     -15 to -9      -1 to +5
+================== ============== ============== ==============
+
+6.5 Not met or not checked
+--------------------------
+
+- Port skew of clk still fails at SS: u_noc0.gen_hold[3].beat[458] at
+  0.8826 ns against a mean of 0.8179 ns, 522 of 7,025 port registers
+  over. The NoC groups stand nearest the root and carry the most pads,
+  which speed up more than wires at FF. Their routed arrivals at SS
+  were 8 to 13 ps later than the global route of the same database
+  gave, and a pad is about 30 ps, so a tap is set to within 15 ps. No
+  single fast share meets both corners: rescaling C5's arrivals for
+  other shares gave 57 ps at SS for 47 ps at FF at best. This was
+  computed from the sign-off's sink arrivals, not run.
+- Hold at SS still fails on noc0_rsp_data into the NoC hold registers,
+  by 6.3 ps, for the same lateness of noc0.
+- Cluster skew rose to 237.5 ps (u_noc0.order_slice[93][1] late,
+  a register of concentrator 0's queue early). The check takes the late
+  arrival with 5% derate against the early one with 5% derate, less
+  the common path. With the root near the hub, groups at the far ends
+  share only the first trunk buffers, so about 800 ps of each path is
+  derated. Set by hand into the check's formula, T19's arrivals give
+  about 108 ps for slice 3 against slice 0, whose pins lie within
+  13 ps of each other, because each slice also carries the 44 ps
+  between its shortest and longest internal path. The 100 ps target
+  needs a trunk with a later common point, which was not tried.
+- The crossing length target (1.10) fails as in T19, at 1.516 with 245
+  of 1,623 wires over (T19: 1.347, 256 over).
+- C4's route was stopped, so it has no sign-off. Whether holding the
+  crossing buffers or the other change of C5 let the router finish was
+  not separated.
+- Only the clocks and slack checks were run on C5. Electrical, DRC,
+  LVS, IR, power and the rest of the sign-off, flat timing and the
+  slice contexts were not run.
