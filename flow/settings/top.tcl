@@ -111,6 +111,7 @@ set trunk_buffer      BUFx16f_ASAP7_75t_R
 set tap_buffer        BUFx12f_ASAP7_75t_R
 set pad_buffer        BUFx4_ASAP7_75t_R
 set trunk_spacing            150   ;# um between trunk buffers, M5
+set tap_reach                130   ;# um from a group's anchor to the trunk node that it hangs on
 set hub_port_units    {u_noc0 u_noc1 u_cwr}
 set wide_gate_sinks           64   ;# registers behind a gate that takes a deeper tree
 set pad_delay                 30   ;# ps, first guess for one pad buffer at SS

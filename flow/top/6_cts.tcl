@@ -712,9 +712,23 @@ puts "clock trunk: [llength $nodes] nodes, top row at [format %.2f $top_row] um,
 # Taps
 # ------------------------------------------------------------------
 
-# Each group of clk hangs on the trunk node nearest its anchor through
-# a tap buffer of its own, and its sinks move from the port's net to
-# the tap. The taps of hclk stand at the hclk port.
+# Trunk length from the root to each node
+set trunk_length [dict create $root_net 0.0]
+foreach node [lrange $nodes 1 end] {
+  lassign $node x y net
+  set parent_net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  lassign [lsearch -inline -index 2 $nodes $parent_net] parent_x parent_y
+  dict set trunk_length $net [expr {[dict get $trunk_length $parent_net] + abs($x - $parent_x) + abs($y - $parent_y)}]
+}
+
+# A slice hangs on the trunk node over its pin. Every other group of
+# clk hangs on the node furthest along the trunk within tap_reach of its
+# anchor, or else on the nearest node. Groups near the root then take
+# trunk in place of some pads, which speed up more than wires at FF:
+# the NoC groups carried 16 to 19 pads in run C5 and came 40 ps later
+# than the mean at SS and at the mean at FF. Each group has a tap
+# buffer of its own, and its sinks move from the port's net to the tap.
+# The taps of hclk stand at the hclk port.
 lassign [box_microns [[$block findBTerm hclk] getBBox]] x0 y0 x1 y1
 set hclk_node [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $hclk_net]
 set tap_inputs [dict create]
@@ -726,12 +740,18 @@ foreach node [lrange $nodes 1 end] {
 dict for {group iterms} $groups {
   lassign [dict get $anchors $group] anchor_x anchor_y
   set best $hclk_node
-  set best_distance 1e9
   if {[dict get $tap_clocks $group] eq "clk"} {
+    set reach [expr {[[[[lindex $iterms 0] getInst] getMaster] isBlock] ? 0.0 : $tap_reach}]
+    set best_distance 1e9
+    set best_length -1.0
     foreach node $nodes {
       lassign $node x y net
       set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-      if {$distance < $best_distance} {
+      set length [dict get $trunk_length $net]
+      if {$distance <= $reach && $length > $best_length} {
+        set best $node
+        set best_length $length
+      } elseif {$best_length < 0 && $distance < $best_distance} {
         set best $node
         set best_distance $distance
       }
