@@ -137,7 +137,7 @@ set hold_buffer_percent        10   ;# of instances in each repair; the area sha
 # Fix on the routed top
 # ------------------------------------------------------------------
 set fix_setup_margin           15   ;# ps at SS
-set fix_hold_margin             4   ;# ps over the constraints' uncertainty
+set fix_hold_margin            12   ;# ps; the router's extraction read hold 10 ps kinder than sign-off (run T20)
 set fix_hold_buffer_percent     2   ;# of instances
 
 # ------------------------------------------------------------------
