@@ -176,8 +176,8 @@ registers now arrive with the mean, and hold repair met the rest.
   clocks check. Routing, DRC, LVS and the other checks were not run on
   C2 or C3.
 
-6 Runs C4 and C5: the clock misses of run T19
-=============================================
+6 Runs C4 to C6: the clock misses of run T19
+============================================
 
 6.1 Cause
 ---------
@@ -211,9 +211,10 @@ causes.
   groups up to 61 ps from their routed arrivals (the write port's gated
   registers early, slice links 2 and 5 late). A global route of the
   same database came within 29 ps.
-- The NoC hold registers of noc0 came 23 to 35 ps after the mean at
-  SS and 5 to 17 ps before it at FF, and their input budget counts from
-  the mean, so hold failed at SS.
+- The groups nearest the root carry the most pads, and pads speed up
+  more than wires at FF. The NoC hold registers of noc0 came 23 to
+  35 ps after the mean at SS and 5 to 17 ps before it at FF. Their
+  input budget counts from the mean, so hold failed at SS.
 
 6.2 Changes
 -----------
@@ -225,17 +226,19 @@ with one clock cell as their load excepted) and joins the region that
 it then lies in. The pads are set on placement estimates as before and
 then again on a global route of every net, kept up to date
 incrementally, with the target at the latest that a unit can be made,
-so that pads come off as well as on. The share of the fast corner in
-the balance went from 0.25 to 0.40. The crossing buffers are held FIRM
-while the stage legalizes and released at its end.
+so that pads come off as well as on. The crossing buffers are held
+FIRM while the stage legalizes and released at its end. The share of
+the fast corner in the balance went from 0.25 to 0.40. Last, every
+group of clk but the slices hangs on the trunk node furthest along the
+trunk within 130 um of its anchor, in place of the nearest node: the
+NoC groups moved from the spine's foot to its top, and the write
+port's lanes from the root to the spine.
 
 6.3 Runs
 --------
 
-Both runs started from T19's global placement (its 5_gpl.odb) and ran
-on 4 threads. The stage of C5 is that of commit ce02118; commit 34af612
-drops a gate sizing step that had changed no cell in C5, and a rerun of
-its stage gave the same balance targets and tap arrivals.
+All three runs started from T19's global placement (its 5_gpl.odb)
+and ran on 4 threads.
 
 ===== ============================================ ==========================================
 Run   Flow                                         Outcome
@@ -244,82 +247,79 @@ C4    hclk taps, leaf buffers at their loads,      detailed route stopped by han
       pads set again on global routes, fast        fourth pass with 17,943 markers, nearly
       share 0.25 (commit d7c03e9)                  all M7 shorts between two crossings on
                                                    one corridor track
-C5    C4 with the fast share at 0.40 and the       routed with no marker; sign-off of clocks
-      crossing buffers held in the stage           and slack below
+C5    C4 with the fast share at 0.40 and the       routed with no marker; port skew of clk
+      crossing buffers held in the stage           64.7 ps at SS, hold -6.3 ps at SS
+      (commit ce02118)
+C6    C5 with the groups on the node furthest      routed with no marker; clocks and slack
+      along within 130 um (commit 6e16aab)         below
 ===== ============================================ ==========================================
 
-C5 was judged by ``signoff run signoff/lovcen_sfc.toml --only
-clocks,slack -j 4 --out build/signoff_clock`` and by
-``scripts/check_targets.tcl`` at the top level (CHECK_DB =
-build/lovcen_sfc/8_route.odb, run outside make on one thread).
+Commit 34af612 drops from C5's stage a gate sizing step that had
+changed no cell, and a rerun of that stage gave the same balance
+targets and tap arrivals. C5 and C6 were judged by
+``signoff run signoff/lovcen_sfc.toml --only clocks,slack -j 4``
+(``--out build/signoff_clock`` and ``build/signoff_clock_c6``) and by
+``scripts/check_targets.tcl`` at the top level on each routed
+database, run outside make on one thread.
 
 6.4 Before and after
 --------------------
 
-The table below compares the sign-off of T19 with that of C5, in ps.
-Port skew is the clocks check's figure, the widest distance of a port
-register from the mean arrival of its clock. Cluster skew and hold
-buffers are the target check's figures.
+The table below compares the sign-off of T19 with those of C5 and C6,
+in ps. Port skew is the clocks check's figure, the widest distance of
+a port register from the mean arrival of its clock. Cluster skew and
+hold buffers are the target check's figures.
 
-=============================== ==================== ====================
-Figure                          T19                  C5
-=============================== ==================== ====================
-Port skew clk SS / TT / FF      50.8 / 57.3 / 62.4   64.7 / 29.9 / 40.4
-Port skew hclk SS / TT / FF     126.7 / 89.6 / 69.2  22.1 / 9.6 / 10.5
-Clock slew TT (limit 60 ps)     62.3, 8 pins over    33.4, none over
-Setup WNS SS                    -24.0, 3 ends        -12.3, 1 end
-Hold WNS SS                     -12.2, 20 ends       -6.3, 7 ends
-Hold WNS TT / FF                +6.3 / +0.3          +9.7 / +8.6
-Cluster skew (limit 100 ps)     210.2                237.5
-Hold buffers                    14,478, 6.47%        13,127, 5.80%
-Pad cells                       1,144                886
-Mean clk arrival SS / TT / FF   847 / 616 / 481      818 / 595 / 464
-Mean hclk arrival SS / TT / FF  479 / 362 / 292      582 / 424 / 332
-Router markers                  0                    0
-=============================== ==================== ====================
+=============================== ==================== ==================== ====================
+Figure                          T19                  C5                   C6
+=============================== ==================== ==================== ====================
+Port skew clk SS / TT / FF      50.8 / 57.3 / 62.4   64.7 / 29.9 / 40.4   C6_CLK
+Port skew hclk SS / TT / FF     126.7 / 89.6 / 69.2  22.1 / 9.6 / 10.5    C6_HCLK
+Clock slew TT (limit 60 ps)     62.3, 8 pins over    33.4, none over      C6_SLEW
+Setup WNS SS                    -24.0, 3 ends        -12.3, 1 end         +20.4
+Hold WNS SS                     -12.2, 20 ends       -6.3, 7 ends         +3.8
+Hold WNS TT / FF                +6.3 / +0.3          +9.7 / +8.6          +8.1 / +2.2
+Cluster skew (limit 100 ps)     210.2                237.5                206.2
+Hold buffers                    14,478, 6.47%        13,127, 5.80%        7,030, 3.37%
+Pad cells                       1,144                886                  766
+Mean clk arrival SS / TT / FF   847 / 616 / 481      818 / 595 / 464      789 / 576 / 452
+Mean hclk arrival SS / TT / FF  479 / 362 / 292      582 / 424 / 332      538 / 391 / 306
+Router markers                  0                    0                    0
+=============================== ==================== ==================== ====================
 
 The port registers of clk of the groups that bound the figure are
 given below, in ps from the mean of each corner.
 
-================== ============== ============== ==============
-Port registers     C5 SS          C5 TT          C5 FF
-================== ============== ============== ==============
-noc0 hold          +30 to +65     +5 to +30      -9 to +12
-noc0 other         +29 to +52     +2 to +23      -11 to +9
-cwr lanes          +6 to +41      -26 to -3      -40 to -25
-concentrator 0     -48 to -25     -19 to -5      -4 to +6
-link 3             -44 to -37     -15 to -9      -1 to +5
-================== ============== ============== ==============
+================== ============== ============== ============== ============== ============== ==============
+Port registers     C5 SS          C5 TT          C5 FF          C6 SS          C6 TT          C6 FF
+================== ============== ============== ============== ============== ============== ==============
+noc0 hold          +30 to +65     +5 to +30      -9 to +12      +4 to +30      -10 to +10     -16 to 0
+noc0 other         +29 to +52     +2 to +23      -11 to +9      +1 to +20      -3 to +9       -7 to +3
+cwr lanes          +6 to +41      -26 to -3      -40 to -25     -2 to +26      -23 to -6      -33 to -22
+concentrator 0     -48 to -25     -19 to -5      -4 to +6       -25 to -2      -4 to +10      +6 to +16
+link 3             -44 to -37     -15 to -9      -1 to +5       -19 to -16     +1 to +4       +10 to +13
+================== ============== ============== ============== ============== ============== ==============
 
 6.5 Not met or not checked
 --------------------------
 
-- Port skew of clk still fails at SS: u_noc0.gen_hold[3].beat[458] at
-  0.8826 ns against a mean of 0.8179 ns, 522 of 7,025 port registers
-  over. The NoC groups stand nearest the root and carry the most pads,
-  which speed up more than wires at FF. Their routed arrivals at SS
-  were 8 to 13 ps later than the global route of the same database
-  gave, and a pad is about 30 ps, so a tap is set to within 15 ps. No
-  single fast share meets both corners: rescaling C5's arrivals for
-  other shares gave 57 ps at SS for 47 ps at FF at best. This was
-  computed from the sign-off's sink arrivals, not run.
-- Hold at SS still fails on noc0_rsp_data into the NoC hold registers,
-  by 6.3 ps, for the same lateness of noc0.
-- Cluster skew rose to 237.5 ps (u_noc0.order_slice[93][1] late,
-  a register of concentrator 0's queue early). The check takes the late
-  arrival with 5% derate against the early one with 5% derate, less
-  the common path. With the root near the hub, groups at the far ends
-  share only the first trunk buffers, so about 800 ps of each path is
-  derated. Set by hand into the check's formula, T19's arrivals give
-  about 108 ps for slice 3 against slice 0, whose pins lie within
-  13 ps of each other, because each slice also carries the 44 ps
-  between its shortest and longest internal path. The 100 ps target
-  needs a trunk with a later common point, which was not tried.
-- The crossing length target (1.10) fails as in T19, at 1.516 with 245
+- Cluster skew is 206.2 ps in C6 (u_slice2/clk late, a register of
+  concentrator 1's queue early). The check takes the late arrival with
+  5% derate against the early one with 5% derate, less the common
+  path. With the root near the hub, groups at the far ends share only
+  the first trunk buffers, so about 800 ps of each path is derated. Set
+  by hand into the check's formula, T19's arrivals give about 108 ps
+  for slice 3 against slice 0, whose pins lie within 13 ps of each
+  other, because each slice also carries the 44 ps between its shortest
+  and longest internal path. The 100 ps target needs a trunk with a
+  later common point, which was not tried.
+- The crossing length target (1.10) fails as in T19, at 1.491 with 263
   of 1,623 wires over (T19: 1.347, 256 over).
+- The hold margins at SS and FF are small (3.8 and 2.2 ps), and C6
+  took half the hold buffers of C5.
 - C4's route was stopped, so it has no sign-off. Whether holding the
   crossing buffers or the other change of C5 let the router finish was
   not separated.
-- Only the clocks and slack checks were run on C5. Electrical, DRC,
-  LVS, IR, power and the rest of the sign-off, flat timing and the
-  slice contexts were not run.
+- Only the clocks and slack checks were run on C5 and C6. Electrical,
+  DRC, LVS, IR, power and the rest of the sign-off, flat timing and
+  the slice contexts were not run.

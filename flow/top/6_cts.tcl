@@ -725,8 +725,8 @@ foreach node [lrange $nodes 1 end] {
 # clk hangs on the node furthest along the trunk within tap_reach of its
 # anchor, or else on the nearest node. Groups near the root then take
 # trunk in place of some pads, which speed up more than wires at FF:
-# the NoC groups carried 16 to 19 pads in run C5 and came 40 ps later
-# than the mean at SS and at the mean at FF. Each group has a tap
+# the NoC groups carried 16 to 18 pads in run C5 and came 30 to 65 ps
+# after the mean at SS and within 12 ps of it at FF. Each group has a tap
 # buffer of its own, and its sinks move from the port's net to the tap.
 # The taps of hclk stand at the hclk port.
 lassign [box_microns [[$block findBTerm hclk] getBBox]] x0 y0 x1 y1
