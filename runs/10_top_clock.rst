@@ -273,9 +273,9 @@ hold buffers are the target check's figures.
 =============================== ==================== ==================== ====================
 Figure                          T19                  C5                   C6
 =============================== ==================== ==================== ====================
-Port skew clk SS / TT / FF      50.8 / 57.3 / 62.4   64.7 / 29.9 / 40.4   C6_CLK
-Port skew hclk SS / TT / FF     126.7 / 89.6 / 69.2  22.1 / 9.6 / 10.5    C6_HCLK
-Clock slew TT (limit 60 ps)     62.3, 8 pins over    33.4, none over      C6_SLEW
+Port skew clk SS / TT / FF      50.8 / 57.3 / 62.4   64.7 / 29.9 / 40.4   38.6 / 31.5 / 33.3
+Port skew hclk SS / TT / FF     126.7 / 89.6 / 69.2  22.1 / 9.6 / 10.5    48.0 / 20.9 / 16.2
+Clock slew TT (limit 60 ps)     62.3, 8 pins over    33.4, none over      44.9, none over
 Setup WNS SS                    -24.0, 3 ends        -12.3, 1 end         +20.4
 Hold WNS SS                     -12.2, 20 ends       -6.3, 7 ends         +3.8
 Hold WNS TT / FF                +6.3 / +0.3          +9.7 / +8.6          +8.1 / +2.2
