@@ -62,6 +62,14 @@ E3    sfc_slice  ECO, sign-off, whole +23.5     0            +8.1    n/a        
 S12b  sfc_slice  sign-off, whole      +21.4     0            +12.1   n/a           0      7,280      37,549  dbf341c
 E4    lovcen_sfc ECO, routing trial   -133.3    -1,501       -1.3    allowed       636    n/a        n/a     8bc8ef0
 E5    sfc_slice  ECO, sign-off, whole +27.7     0            +8.1    n/a           0      7,307      n/a     1d337cd
+E5-B  sfc_slice  ECO, sign-off, whole +27.7     0            +8.1    n/a           0      7,307      n/a     eb77db2
+C4    lovcen_sfc routing, stopped     -268 (GR) n/a          n/a     not read      17,943 n/a        n/a     d7c03e9
+C5    lovcen_sfc sign-off, partial    -12.3     -12.3        -6.3    18,168        0      15,481     42,236  ce02118
+C6    lovcen_sfc sign-off, partial    +20.4     0            +3.8    18,506        0      15,141     42,236  6e16aab
+T20a  lovcen_sfc routing              -40.6     -1,389       -0.0    10,968        0      n/a        n/a     scratch
+T20h  lovcen_sfc routing, fixed       -22.6     -22.6        +4.0    9,576         0      n/a        n/a     scratch
+T20   lovcen_sfc sign-off, whole      -97.0     n/a          -6.6    9,576         0      15,584     42,236  d0d203e
+T21   lovcen_sfc sign-off, whole      -66.3     -160.7       +4.4    n/a           0      15,532     42,236  11c0faf
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -91,7 +99,16 @@ with the clock arrivals of T19, and E4 on T19, whose figures are the
 router's own extraction; the ECO's hold is judged at 10 ps of
 uncertainty, and its records are in 09_eco.rst. Run E3-R renewed
 E3's bench, power (18.6 mW) and drop (0.35%) figures with the memory
-views without placeholder power (--only with --record).
+views without placeholder power (--only with --record). E5-B is a
+second whole run of E5's layout once the pending rows that E5 had
+closed were gone, and gave SIGNOFF PASS. C4 to C6 ran the clock stage of their commits on T19's placement,
+judged by sign-off's clocks and slack checks; their records are in
+10_top_clock.rst. T20a to T20h ran on scratch copies of the flow that
+commit d0d203e took, with the figures of the router's own extraction
+(T20h after the fix stage that follows detailed routing), and T20 is
+the whole sign-off of T20h; their records are in
+12_top_crossing_tracks.rst. T21 adds the clock stage of C6, and its hold
+is the worse of SS (+9.3 ps) and FF (+4.4 ps).
 
 The testbench and mutant runs are listed below.
 
@@ -154,6 +171,8 @@ Record                                  Decision
 08_function_tests.rst                   Mutant survivors traced to the ports, S8 and S10
                                         tested, L4 and L5 measured, mutant 109 caught
 09_eco.rst                              Hold and transition ECO, runs E1 to E5
-10_top_clock.rst                        Designed top clock tree, runs C1 to C3
+10_top_clock.rst                        Designed top clock tree, runs C1 to C6
 11_top_pins_crossings.rst               Pins on tracks, straight crossings, regions, drop
+12_top_crossing_tracks.rst              Spaced and fenced crossing tracks, fix after
+                                        route, runs T20a to T21
 ======================================= ==============================================
