@@ -246,13 +246,13 @@ The table below is taken from the ECO stage's report of each level
 (``reports/13_eco_changes.txt`` and ``9_eco_changes.txt``) and the ECO
 check. Every change must keep the outline, ports, clock trees and
 memories, and at most 4% of a level's instances may be added, resized
-or moved. The slice's row is run E3 on the base of run S12; the top's
+or moved. The slice's row is run E5 on the base of run S12; the top's
 ECO was run only on the earlier top T17 (run E2).
 
 ========== ============ ========= ========= ========= ================== =========
 Level      Instances    Added     Resized   Moved     Share of instances Limit
 ========== ============ ========= ========= ========= ================== =========
-sfc_slice  52,519       404       635       9         1.98%              4%
+sfc_slice  52,519       404       823       142       2.34%              4%
 lovcen_sfc 118,813      1,231     641       200       1.73% (T17)        4%
 ========== ============ ========= ========= ========= ================== =========
 
@@ -262,9 +262,11 @@ lovcen_sfc 118,813      1,231     641       200       1.73% (T17)        4%
 The hand-off does not include the following:
 
 - A sign-off of the top. The base revision's top views come from a
-  layout that misses setup by 24 ps and hold at SS by 12 ps (run T19).
-- Views of the top's ECO revision, which has not been run on T19. The
-  slice's ECO revision (run E3) misses four pins' transitions.
+  layout that misses setup by 24 ps and hold at SS by 12 ps (run T19);
+  the later top of run T21 meets hold but misses setup by 66 ps, and
+  its views have not been built.
+- Views of the top's ECO revision, which has not been run on T21. The
+  slice's ECO revision signs off (run E5-B).
 - Layouts or timing views of the memories beyond the kit's own. The
   memories' typical-only views make every timing figure an estimate.
 - A netlist with supply connections, a CDL netlist, power or
