@@ -24,6 +24,12 @@ endef
 # script's name after this command.
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Parasitics that the fix after route and flat timing read come from
+# OpenROAD's extractor, which sign-off runs. laypnr's own extraction
+# spreads a long wire's coupling along it, and read crossing slews about
+# 1.5 times and hold 10 ps kinder than sign-off in runs T20 and T21.
+EXTRACT = openroad -threads $(THREADS) -no_splash -exit
+
 # Settings of laypnr itself, which the top's stages source
 export LAYOUT_HOOK := tools/layout_hook.tcl
 
