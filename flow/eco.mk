@@ -187,9 +187,9 @@ test-check-eco: $(SLICE_DIR)/final.def $(ECO_SLICE_DIR)/final.def
 # hold at FF and setup at SS
 SLICE_CONTEXT_SPEF ?= $(ECO_CONTEXT_DIR)/sfc_slice_eco.spef
 
-$(ECO_CONTEXT_DIR)/sfc_slice_eco.spef: $(ECO_SLICE_DIR)/8_route.odb scripts/extract.tcl $(LAYOUT_COMMON)
+$(ECO_CONTEXT_DIR)/sfc_slice_eco.spef: $(ECO_SLICE_DIR)/final.def scripts/extract.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(@D)/logs
-	@EXTRACT_SOURCE=$< EXTRACT_SPEF=$@ $(PNR) scripts/extract.tcl > $(@D)/logs/extract_eco.log 2>&1 || \
+	@EXTRACT_SOURCE=$< EXTRACT_SPEF=$@ $(EXTRACT) scripts/extract.tcl > $(@D)/logs/extract_eco.log 2>&1 || \
 	  { tail -20 $(@D)/logs/extract_eco.log; exit 1; }
 
 slice-contexts: $(ECO_SLICE_DIR)/8_route.odb $(SLICE_CONTEXT_SPEF) $(ECO_ARRIVALS) scripts/slice_contexts.tcl flow/eco_context.tcl
@@ -228,11 +228,11 @@ test-slice-contexts: $(ECO_SLICE_DIR)/8_route.odb $(SLICE_CONTEXT_SPEF) scripts/
 # run on the ECO netlists and databases
 ECO_FLAT_DIR := build/flat_timing_eco
 
-$(ECO_FLAT_DIR)/sfc_slice.spef: $(ECO_SLICE_DIR)/8_route.odb scripts/extract.tcl $(LAYOUT_COMMON)
+$(ECO_FLAT_DIR)/sfc_slice.spef: $(ECO_SLICE_DIR)/final.def scripts/extract.tcl $(LAYOUT_COMMON)
 	$(call extract_level,$<,$@)
 
-$(ECO_FLAT_DIR)/lovcen_sfc.spef: $(ECO_TOP_DIR)/8_route.odb scripts/extract.tcl $(LAYOUT_COMMON)
-	$(call extract_level,$<,$@)
+$(ECO_FLAT_DIR)/lovcen_sfc.spef: $(ECO_TOP_DIR)/final.def $(ECO_SLICE_DIR)/sfc_slice.lef scripts/extract.tcl $(LAYOUT_COMMON)
+	$(call extract_level,$<,$@,$(ECO_SLICE_DIR)/sfc_slice.lef)
 
 flat-timing-eco: FLAT_DIR = $(ECO_FLAT_DIR)
 flat-timing-eco: $(ECO_FLAT_DIR)/sfc_slice.spef $(ECO_FLAT_DIR)/lovcen_sfc.spef $(ECO_SLICE_DIR)/final.v $(ECO_TOP_DIR)/final.v

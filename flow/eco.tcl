@@ -18,6 +18,34 @@ proc is_fill {inst} {
 # Frozen objects
 # ------------------------------------------------------------------
 
+# The top's crossing buffers and the M7 wires between them stay as
+# routed. No buffer can stand over a slice, and repair would otherwise
+# crowd the link boxes with buffers that do not shorten the wire.
+# Returns the counts.
+proc hold_crossings {} {
+  set cells 0
+  set nets 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(band|link|cross)[0-9]+_buf} [$inst getName]]} {
+      continue
+    }
+    set_dont_touch [get_cells [$inst getName]]
+    incr cells
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^(band|link|cross)[0-9]+_buf} [[$iterm getInst] getName]]} {
+        set_dont_touch [get_nets [$net getName]]
+        incr nets
+        break
+      }
+    }
+  }
+  return [list $cells $nets]
+}
+
 # Clock nets, the cells that drive them and those that they clock,
 # macros and hardened blocks are left as they are, so that no register
 # is resized under the frozen tree. Returns the counts.

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# extract.tcl  Parasitics of one level for flat timing
+# extract.tcl  Parasitics of one placed or routed level
 # ------------------------------------------------------------------
 source flow/common.tcl
 
@@ -10,9 +10,31 @@ set note_file  [file rootname $spef_file].source
 file delete -force $spef_file $note_file
 file mkdir [file dirname $spef_file]
 
-read_db $source_odb
+# A routed DEF is read as sign-off reads the layout, with the kit's
+# LEFs and those of the blocks that it places.
+if {[file extension $source_odb] eq ".def"} {
+  read_kit_lefs
+  if {[info exists ::env(EXTRACT_LEFS)]} {
+    foreach lef $::env(EXTRACT_LEFS) {
+      read_lef $lef
+    }
+  }
+  read_def $source_odb
+} else {
+  read_db $source_odb
+}
 read_corner_liberty slow
 set_kit_rc
+
+# The technology LEF has no via resistance, so the cuts take the values
+# of the kit's RC settings (kOhm there, ohms here).
+set rc_file [open $kit_dir/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via resistance]} {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$resistance * 1000.0}]
+  }
+}
+close $rc_file
 
 # ------------------------------------------------------------------
 # Routed or placed
@@ -30,6 +52,7 @@ foreach net [[ord::get_db_block] getNets] {
 # slow and the fast corner. Shorts or opens in the routing stop the
 # extraction, and the level then has no parasitics for flat timing.
 if {$routed} {
+  define_process_corner -ext_model_index 0 rules
   if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} message]} {
     puts "fail flat_timing_parasitics $source_odb could not be extracted: $message"
     exit 1

@@ -1,21 +1,23 @@
 # ------------------------------------------------------------------
 # flat_timing.mk  Flat timing of the top and its slices
 # ------------------------------------------------------------------
-# PNR, the router command that runs a script and exits, comes from the
-# tool include.
+# PNR, the router command that runs a script and exits, and EXTRACT,
+# the extractor's, come from the tool include.
 
 FLAT_DIR           ?= build/flat_timing
-FLAT_SLICE_DB      ?= build/sfc_slice/8_route.odb
+FLAT_SLICE_DB      ?= build/sfc_slice/final.def
 FLAT_SLICE_NETLIST ?= build/sfc_slice/final.v
-FLAT_TOP_DB        ?= build/lovcen_sfc/8_route.odb
+FLAT_TOP_DB        ?= build/lovcen_sfc/final.def
 FLAT_TOP_NETLIST   ?= build/lovcen_sfc/final.v
+FLAT_TOP_LEFS      ?= build/sfc_slice/sfc_slice.lef
 
 # The placed top, timed with estimated wires and ideal clocks
 FLAT_PLACED_TOP_DB      ?= build/lovcen_sfc/5_gpl.odb
 FLAT_PLACED_TOP_NETLIST ?= build/lovcen_sfc/5_gpl.v
 
-# Parasitics of the router's own extraction. Sign-off's files
-# (parasitics/CORNER.spef of a run) can be named here instead.
+# Parasitics extracted from the routed DEFs as sign-off extracts them.
+# Sign-off's files (parasitics/CORNER.spef of a run) can be named here
+# instead.
 FLAT_SLICE_SPEF      ?= $(FLAT_DIR)/sfc_slice.spef
 FLAT_TOP_SPEF        ?= $(FLAT_DIR)/lovcen_sfc.spef
 FLAT_PLACED_TOP_SPEF ?= $(FLAT_DIR)/lovcen_sfc_placed.spef
@@ -30,11 +32,13 @@ FLAT_TAG_fast = FF
 # Parasitics
 # ------------------------------------------------------------------
 
-# usage: $(call extract_level,DATABASE,SPEF)
+# A routed DEF goes to the extractor, a placed database to the router's
+# estimate.
+# usage: $(call extract_level,DEF_OR_DATABASE,SPEF,BLOCK_LEFS)
 define extract_level
 @mkdir -p $(FLAT_DIR)/logs
 @echo "parasitics: $(1)"
-@EXTRACT_SOURCE=$(1) EXTRACT_SPEF=$(2) $(PNR) scripts/extract.tcl \
+@EXTRACT_SOURCE=$(1) EXTRACT_SPEF=$(2) EXTRACT_LEFS="$(3)" $(if $(filter %.def,$(1)),$(EXTRACT),$(PNR)) scripts/extract.tcl \
   > $(FLAT_DIR)/logs/$(notdir $(basename $(2))).log 2>&1 || \
   { tail -20 $(FLAT_DIR)/logs/$(notdir $(basename $(2))).log; exit 1; }
 endef
@@ -42,8 +46,8 @@ endef
 $(FLAT_DIR)/sfc_slice.spef: $(FLAT_SLICE_DB) scripts/extract.tcl flow/common.tcl
 	$(call extract_level,$<,$@)
 
-$(FLAT_DIR)/lovcen_sfc.spef: $(FLAT_TOP_DB) scripts/extract.tcl flow/common.tcl
-	$(call extract_level,$<,$@)
+$(FLAT_DIR)/lovcen_sfc.spef: $(FLAT_TOP_DB) $(FLAT_TOP_LEFS) scripts/extract.tcl flow/common.tcl
+	$(call extract_level,$<,$@,$(FLAT_TOP_LEFS))
 
 $(FLAT_DIR)/lovcen_sfc_placed.spef: $(FLAT_PLACED_TOP_DB) scripts/extract.tcl flow/common.tcl
 	$(call extract_level,$<,$@)

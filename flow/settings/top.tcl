@@ -110,12 +110,17 @@ set link_scan_count        48   ;# in and out of each of the 24 chains through t
 # ------------------------------------------------------------------
 set trunk_buffer      BUFx16f_ASAP7_75t_R
 set tap_buffer        BUFx12f_ASAP7_75t_R
-set pad_buffer        BUFx4_ASAP7_75t_R
+# Pads are the one part of a clock path made of small cells alone. In
+# RVT they slow down by 1.86 times from FF to SS against about 1.71 for
+# the mean arrival, whose trunks and slice trees carry long wires, so
+# the write port's lanes with 15 pads came 61 ps late at SS and 32 ps
+# early at FF in run T21. SLVT pads slow down by 1.60 times.
+set pad_buffer        BUFx4_ASAP7_75t_SL
 set trunk_spacing            150   ;# um between trunk buffers, M5
 set tap_reach                130   ;# um from a group's anchor to the trunk node that it hangs on
 set hub_port_units    {u_noc0 u_noc1 u_cwr}
 set wide_gate_sinks           64   ;# registers behind a gate that takes a deeper tree
-set pad_delay                 30   ;# ps, first guess for one pad buffer at SS
+set pad_delay                 25   ;# ps, first guess for one pad buffer at SS
 set pad_rounds                 4
 set fast_weight             0.40   ;# share of the fast corner in the balance
 set cts_max_skew              60   ;# ps, inside one leaf tree

@@ -76,6 +76,7 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 # The database is written ahead of extraction, which drops the
 # router's patches from it.
 stage_done build/lovcen_sfc/8_detail.odb
+write_def build/lovcen_sfc/8_detail.def
 
 # ------------------------------------------------------------------
 # Reports on extracted wires

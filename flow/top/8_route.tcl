@@ -39,11 +39,8 @@ read_spef -corner fast build/lovcen_sfc/8_detail.spef
 # The tree, the slices, the crossing buffers and the scan order stay
 # as routed: only data cells are added or resized.
 lassign [freeze_clocks_and_blocks] clock_nets clock_drivers clock_sinks blocks
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(band|link|cross)[0-9]+_buf} [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
+lassign [hold_crossings] crossing_cells crossing_nets
+puts "crossings held: $crossing_cells buffers, $crossing_nets wires"
 set base_places [placement_snapshot]
 set base_nets [net_snapshot]
 puts "routed: [dict size $base_places] instances without fill"

@@ -42,6 +42,8 @@ read_spef -corner fast $spef_dir/FF.spef
 
 lassign [freeze_clocks_and_blocks] clock_nets clock_drivers clock_sinks blocks
 puts "frozen: $clock_nets clock nets, $clock_drivers cells that drive them, $clock_sinks that they clock, $blocks slices"
+lassign [hold_crossings] crossing_cells crossing_nets
+puts "crossings held: $crossing_cells buffers, $crossing_nets wires"
 
 set base_places [placement_snapshot]
 set base_nets [net_snapshot]
