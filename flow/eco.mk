@@ -9,9 +9,24 @@ ECO_TOP_DIR     := build/lovcen_sfc_eco
 ECO_CONTEXT_DIR := build/contexts
 ECO_VIEWS_DIR   := build/eco_views
 
-# Sign-off's parasitics of the base revision, from its whole runs
-ECO_SLICE_SPEF_DIR ?= build/signoff/sfc_slice/parasitics
-ECO_TOP_SPEF_DIR   ?= build/signoff/lovcen_sfc/parasitics
+# Parasitics of the base revision, extracted from its routed DEF as
+# sign-off extracts them. The kit has one set of rules, so SS and FF
+# hold the same wires. Sign-off's own files (parasitics/ of a whole
+# run) can be named here instead.
+ECO_SLICE_SPEF_DIR ?= $(SLICE_DIR)/parasitics
+ECO_TOP_SPEF_DIR   ?= $(TOP_DIR)/parasitics
+
+$(SLICE_DIR)/parasitics/%.spef: $(SLICE_DIR)/final.def scripts/extract.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(@D)/logs
+	@echo "parasitics: $< ($*)"
+	@EXTRACT_SOURCE=$< EXTRACT_SPEF=$@ $(EXTRACT) scripts/extract.tcl > $(@D)/logs/$*.log 2>&1 || \
+	  { tail -20 $(@D)/logs/$*.log; exit 1; }
+
+$(TOP_DIR)/parasitics/%.spef: $(TOP_DIR)/final.def $(SLICE_DIR)/sfc_slice.lef scripts/extract.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(@D)/logs
+	@echo "parasitics: $< ($*)"
+	@EXTRACT_SOURCE=$< EXTRACT_LEFS=$(SLICE_DIR)/sfc_slice.lef EXTRACT_SPEF=$@ $(EXTRACT) scripts/extract.tcl \
+	  > $(@D)/logs/$*.log 2>&1 || { tail -20 $(@D)/logs/$*.log; exit 1; }
 
 # Share of the base's instances that the ECO may add, resize or move
 ECO_MAX_CHANGED_PERCENT = 4

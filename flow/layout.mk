@@ -120,15 +120,18 @@ $(eval $(call layout_stage,$(TOP_DIR),flow/top,6_cts,$(TOP_SETTINGS) $(TOP_DIR)/
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,7_grt,$(TOP_SETTINGS) $(TOP_DIR)/6_cts.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_DIR)/7_grt.def))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,8_detail,$(TOP_SETTINGS) $(TOP_DIR)/7_grt.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_DIR)/8_detail.def))
 
-# The fix after detailed route reads the routed DEF's parasitics as
+# Both repairs after detailed route read the routed DEF's parasitics as
 # sign-off extracts them. EXTRACT, the extractor's command, comes from
 # the tool include.
-$(TOP_DIR)/8_detail.spef: $(TOP_DIR)/8_detail.def $(SLICE_DIR)/sfc_slice.lef scripts/extract.tcl $(LAYOUT_COMMON)
+$(TOP_DIR)/8_%.spef: $(TOP_DIR)/8_%.def $(SLICE_DIR)/sfc_slice.lef scripts/extract.tcl $(LAYOUT_COMMON)
 	@echo "parasitics: $<"
 	@EXTRACT_SOURCE=$< EXTRACT_LEFS=$(SLICE_DIR)/sfc_slice.lef EXTRACT_SPEF=$@ $(EXTRACT) scripts/extract.tcl \
-	  > $(TOP_DIR)/logs/8_extract.log 2>&1 || { tail -20 $(TOP_DIR)/logs/8_extract.log; exit 1; }
+	  > $(TOP_DIR)/logs/8_$*_extract.log 2>&1 || { tail -20 $(TOP_DIR)/logs/8_$*_extract.log; exit 1; }
 
-$(eval $(call layout_stage,$(TOP_DIR),flow/top,8_route,$(TOP_SETTINGS) $(ECO_HOOK) flow/eco.tcl $(TOP_DIR)/8_detail.odb $(TOP_DIR)/8_detail.spef $(TOP_SDC) $(TOP_VIEWS),$(TOP_DIR)/final.def $(TOP_DIR)/final.v))
+TOP_FIX := $(TOP_SETTINGS) $(ECO_HOOK) flow/eco.tcl flow/top/fix.tcl $(TOP_SDC) $(TOP_VIEWS)
+
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,8_repair,$(TOP_FIX) $(TOP_DIR)/8_detail.odb $(TOP_DIR)/8_detail.spef,$(TOP_DIR)/8_repair.def $(TOP_DIR)/8_repair.v))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,8_route,$(TOP_FIX) $(TOP_DIR)/8_repair.odb $(TOP_DIR)/8_repair.spef,$(TOP_DIR)/final.def $(TOP_DIR)/final.v))
 
 $(TOP_DIR)/sums/9_gds.sum: flow/gds.py $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_DIR)/sfc_slice.lef FORCE
 	$(sum_inputs)

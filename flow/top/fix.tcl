@@ -1,0 +1,139 @@
+# ------------------------------------------------------------------
+# fix.tcl  Setup, hold and slew repair of the routed top
+# ------------------------------------------------------------------
+# The stage that sources this file names its source database and
+# parasitics, its own stage and the DEF and netlist that it writes.
+source flow/common.tcl
+source flow/settings/top.tcl
+source flow/top/procs.tcl
+source flow/eco.tcl
+
+read_db build/lovcen_sfc/$fix_source.odb
+file mkdir build/lovcen_sfc/reports
+
+# ------------------------------------------------------------------
+# Corners and parasitics
+# ------------------------------------------------------------------
+
+define_corner_scenes $fix_corners [list \
+  slow build/sfc_slice/sfc_slice_slow.lib \
+  fast build/sfc_slice/sfc_slice_fast.lib]
+
+set ::clock_tree_built 1
+read_constraints constraints/lovcen_sfc.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_kit_rc
+set_dont_use $dont_use_cells
+layout_tool_settings
+eco_tool_settings
+
+# The routed wires' parasitics come from a session of their own,
+# because extraction drops the router's patches from the database. The
+# kit has one set of rules, so one file serves both corners.
+foreach corner $fix_corners {
+  read_spef -corner $corner build/lovcen_sfc/$fix_spef
+}
+
+# ------------------------------------------------------------------
+# Routed base
+# ------------------------------------------------------------------
+
+# The tree, the slices, the crossing buffers and the scan order stay
+# as routed: only data cells are added or resized.
+lassign [freeze_clocks_and_blocks] clock_nets clock_drivers clock_sinks blocks
+lassign [hold_crossings] crossing_cells crossing_nets
+puts "crossings held: $crossing_cells buffers, $crossing_nets wires"
+set base_places [placement_snapshot]
+set base_nets [net_snapshot]
+puts "routed: [dict size $base_places] instances without fill"
+
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -start_incremental -allow_congestion
+
+# With both corners loaded, a port's delay from the clock pin of a
+# register takes a latency between the two corners' (795 against 819 ps
+# at SS in run T22), so the ports' setup is read too kindly. A round
+# with the slow corner alone repairs setup only, and takes out no hold
+# buffer, since it cannot see hold.
+if {[llength $fix_corners] > 1} {
+  repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin $fix_hold_margin -setup_margin $fix_setup_margin \
+    -max_buffer_percent $fix_hold_buffer_percent -skip_pin_swap -skip_gate_cloning
+} else {
+  repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_size_down -skip_cell_moves
+}
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------
+
+lassign [changed_instances $base_places] added resized moved removed
+set saved [lock_unchanged $base_places $resized]
+join_regions
+detailed_placement
+restore_status $saved
+check_placement
+
+lassign [changed_instances $base_places] added resized moved removed
+if {[llength $removed] > 0} {
+  error "the fix removed [llength $removed] cells, first [lrange $removed 0 4]"
+}
+set touched [destroy_touched_wires $base_nets [concat $added $resized $moved]]
+puts "changes: [llength $added] added, [llength $resized] resized, [llength $moved] moved, $touched nets routed again"
+
+global_route -end_incremental -congestion_report_file build/lovcen_sfc/reports/${fix_stage}_congestion.rpt
+
+# ------------------------------------------------------------------
+# Route and fill
+# ------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc build/lovcen_sfc/reports/${fix_stage}_drc.rpt -verbose 1
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------
+
+# The DEF is written ahead of extraction, which drops the router's
+# patches from the database.
+stage_done build/lovcen_sfc/$fix_stage.odb
+write_def build/lovcen_sfc/$fix_def
+write_verilog build/lovcen_sfc/$fix_netlist
+
+# ------------------------------------------------------------------
+# Reports on extracted wires
+# ------------------------------------------------------------------
+
+check_antennas -report_file build/lovcen_sfc/reports/${fix_stage}_antenna.rpt
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+foreach corner $fix_corners {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
