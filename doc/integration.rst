@@ -18,12 +18,13 @@ is the routed layout. The timing ECO revision is the same layout after a
 timing-only script that meets the later hold and transition targets,
 with outlines, ports, clock trees and memories unchanged.
 
-The block is not signed off. The slice passes its whole sign-off (run
-S12). The top's sign-off report (run T19) is clean in routing, DRC and
-LVS and meets the drop, and misses setup, hold at SS, port skew, clock
-slew and the data transitions of its crossing wires; the open items
-stand in the README's status section. The figures in this document are
-those of runs S12, T19 and E3.
+The block is not signed off. The slice passes its whole sign-off in
+both revisions (runs S12b and E6). The top's whole sign-off (run T24)
+is clean in routing, DRC and LVS, meets hold, the drop, the clock slew
+and the port skews, and misses setup at SS by 11 ps on one path and the
+data transitions of its crossing wires. The open items stand in the
+README's status section. The figures in this document are those of
+runs S12, T24, E6 and E7.
 
 2 Hand-off files
 ================
@@ -98,7 +99,9 @@ from the sign-off runs in ``build/signoff/LEVEL_eco/``. Each can be
 named otherwise on the make command line (``VIEW_SOURCE_eco_LEVEL``,
 ``VIEW_DATABASE_eco``, ``VIEW_SDC_eco_LEVEL_MODE``,
 ``VIEW_SIGNOFF_eco_LEVEL``). Its targets stop until those databases and
-runs exist, and they have not been built yet.
+runs exist. The slice's ECO files were built from run E6. The top's
+were not built, because its ECO revision (run E7) had only a partial
+sign-off.
 
 3 Slice placements and clocks
 =============================
@@ -107,23 +110,23 @@ Every slice is placed R0 on the top's grid. The placements and the
 arrival of the rising ``clk`` edge at each slice's ``clk`` pin are
 listed below in ps, early and late with the 5% derates of the functional
 constraints. They come from ``lovcen_sfc_slices.txt`` of
-``make views-base`` on the routed top of run T19, with its designed
+``make views-base`` on the routed top of run T24, with its designed
 clock tree.
 
 ========= ========= ========= ====== ============= ============= =============
 Instance  x (um)    y (um)    Orient SS            TT            FF
 ========= ========= ========= ====== ============= ============= =============
-u_slice0  0.000     63.720    R0     467.5, 532.0  349.0, 396.9  278.0, 316.2
-u_slice1  146.256   63.720    R0     482.6, 548.0  352.0, 399.4  275.8, 313.0
-u_slice2  292.512   63.720    R0     517.3, 585.9  369.9, 418.5  285.0, 322.3
-u_slice3  0.000     270.540   R0     453.5, 520.8  353.0, 405.4  290.6, 333.6
-u_slice4  146.256   270.540   R0     469.4, 537.5  357.6, 409.4  289.8, 331.7
-u_slice5  292.512   270.540   R0     469.9, 536.1  351.3, 400.8  280.6, 320.1
-u_slice6  585.024   270.540   R0     460.6, 526.9  342.8, 392.0  273.5, 312.9
-u_slice7  731.280   270.540   R0     450.3, 516.7  343.6, 394.2  279.0, 320.4
+u_slice0  0.000     63.720    R0     431.2, 490.3  334.5, 380.1  275.8, 313.3
+u_slice1  146.256   63.720    R0     433.0, 491.3  331.6, 375.9  272.3, 308.4
+u_slice2  292.512   63.720    R0     444.9, 503.6  338.4, 382.3  277.4, 313.0
+u_slice3  0.000     270.540   R0     409.7, 470.6  321.8, 369.3  266.8, 306.0
+u_slice4  146.256   270.540   R0     422.0, 483.2  328.2, 375.4  271.4, 310.1
+u_slice5  292.512   270.540   R0     423.8, 483.3  328.5, 374.3  271.7, 309.4
+u_slice6  585.024   270.540   R0     422.2, 482.9  323.5, 369.7  265.3, 303.1
+u_slice7  731.280   270.540   R0     411.8, 472.7  318.5, 365.3  261.8, 300.4
 ========= ========= ========= ====== ============= ============= =============
 
-The late arrivals at SS spread over 69.2 ps, from ``u_slice7`` to
+The late arrivals at SS spread over 33.0 ps, from ``u_slice3`` to
 ``u_slice2``. Because one slice master serves all eight placements, hold
 at a slice's ports depends on its own arrival, and the timing ECO judges
 each placement with it. The slice's own insertion delay from its ``clk``
@@ -148,11 +151,11 @@ M8, M9      1.800    6.25      top        Mesh, VDD and VSS alternating
 The block is fed only at its bumps. Each supply has bumps at a 50 um
 pitch, VDD from 12.5 um in x and y and VSS half a pitch up and to the
 right. A bump whose 16 um pad lies wholly on the die has a pin on each
-of the two M9 straps of its net under the pad. The routed top of run T19
+of the two M9 straps of its net under the pad. The routed top of run T24
 has 139 VDD bumps (278 M9 pins) and 125 VSS bumps (250 M9 pins), as its
 target check and the abstract agree. No bump pin lies over the notch. The
 static drop limit is shared out as 0.5% inside a slice and 1.4% in the
-top. The top measured 1.00% (7.0 mV) in run T19 with each slice at the
+top. The top measured 0.66% (4.6 mV) in run T24 with each slice at the
 18.6 mW of its own run, and the slice 0.35% in run S12.
 
 5 Port timing
@@ -246,14 +249,14 @@ The table below is taken from the ECO stage's report of each level
 (``reports/13_eco_changes.txt`` and ``9_eco_changes.txt``) and the ECO
 check. Every change must keep the outline, ports, clock trees and
 memories, and at most 4% of a level's instances may be added, resized
-or moved. The slice's row is run E5 on the base of run S12; the top's
-ECO was run only on the earlier top T17 (run E2).
+or moved. The slice's row is run E6 on the base of run S12, the top's
+run E7 on the base of run T24.
 
 ========== ============ ========= ========= ========= ================== =========
 Level      Instances    Added     Resized   Moved     Share of instances Limit
 ========== ============ ========= ========= ========= ================== =========
-sfc_slice  52,519       404       823       142       2.34%              4%
-lovcen_sfc 118,813      1,231     641       200       1.73% (T17)        4%
+sfc_slice  52,519       67        646       18        1.36%              4%
+lovcen_sfc 119,661      233       288       6         0.44%              4%
 ========== ============ ========= ========= ========= ================== =========
 
 9 Not included
@@ -262,11 +265,10 @@ lovcen_sfc 118,813      1,231     641       200       1.73% (T17)        4%
 The hand-off does not include the following:
 
 - A sign-off of the top. The base revision's top views come from a
-  layout that misses setup by 24 ps and hold at SS by 12 ps (run T19);
-  the later top of run T21 meets hold but misses setup by 66 ps, and
-  its views have not been built.
-- Views of the top's ECO revision, which has not been run on T21. The
-  slice's ECO revision signs off (run E5-B).
+  layout that misses setup at SS by 11 ps on one path and the 160 ps
+  data slew on 212 pins (run T24).
+- Views of the top's ECO revision, whose sign-off (run E7) was partial.
+  The slice's ECO revision signs off (run E6).
 - Layouts or timing views of the memories beyond the kit's own. The
   memories' typical-only views make every timing figure an estimate.
 - A netlist with supply connections, a CDL netlist, power or

@@ -70,6 +70,11 @@ T20a  lovcen_sfc routing              -40.6     -1,389       -0.0    10,968     
 T20h  lovcen_sfc routing, fixed       -22.6     -22.6        +4.0    9,576         0      n/a        n/a     scratch
 T20   lovcen_sfc sign-off, whole      -97.0     n/a          -6.6    9,576         0      15,584     42,236  d0d203e
 T21   lovcen_sfc sign-off, whole      -66.3     -160.7       +4.4    n/a           0      15,532     42,236  11c0faf
+T22   lovcen_sfc sign-off, partial    -19.2     -72.7        n/a     n/a           0      n/a        42,236  6a02885
+T23   lovcen_sfc routing, stopped     +1.8      n/a          +10.4   n/a           0      n/a        42,236  scratch
+T24   lovcen_sfc sign-off, whole      -11.1     -11.1        +6.9    n/a           0      15,281     42,236  c1ab967
+E6    sfc_slice  ECO, sign-off, whole +23.7     0            +5.9    n/a           0      7,283      n/a     c1ab967
+E7    lovcen_sfc ECO, sign-off, part. see 13    n/a          +1.8    allowed       0      n/a        n/a     c1ab967
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -175,4 +180,6 @@ Record                                  Decision
 11_top_pins_crossings.rst               Pins on tracks, straight crossings, regions, drop
 12_top_crossing_tracks.rst              Spaced and fenced crossing tracks, fix after
                                         route, runs T20a to T21
+13_top_repair.rst                       Repair on sign-off's parasitics, SLVT clock
+                                        pads, runs T22 to T24, ECO E6 and E7
 ======================================= ==============================================

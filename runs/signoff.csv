@@ -11,19 +11,19 @@ lovcen_sfc,bench_scatter_mean_cycles,61.7
 lovcen_sfc,bench_tile_latency_cycles,8
 lovcen_sfc,bench_window_end_ns,1997
 lovcen_sfc,bench_window_start_ns,951
-lovcen_sfc,cell_area_um2,15531.6
+lovcen_sfc,cell_area_um2,15280.7
 lovcen_sfc,core_area_um2,468428
 lovcen_sfc,die_area_um2,468428
 lovcen_sfc,excepted_endpoints,1492
 lovcen_sfc,exceptions,16
-lovcen_sfc,hold_slack_ns,0.004379
+lovcen_sfc,hold_slack_ns,0.006909
 lovcen_sfc,max_delays_ns,1
 lovcen_sfc,period_ns,1
-lovcen_sfc,power_mw,179.884
-lovcen_sfc,setup_slack_ns,-0.066256
+lovcen_sfc,power_mw,180.756
+lovcen_sfc,setup_slack_ns,-0.011135
 lovcen_sfc,synth_cells,42236
 lovcen_sfc,timed_endpoints,92729
-lovcen_sfc,wire_length_um,2.09362e+06
+lovcen_sfc,wire_length_um,2.08658e+06
 sfc_slice,bench_compress_rows_per_kcycle,69.8
 sfc_slice,bench_cwr_bytes_per_write,15.9
 sfc_slice,bench_cwr_writes_per_kcycle,242.8
@@ -60,16 +60,16 @@ sfc_slice_eco,bench_scatter_mean_cycles,61.7
 sfc_slice_eco,bench_tile_latency_cycles,8
 sfc_slice_eco,bench_window_end_ns,1997
 sfc_slice_eco,bench_window_start_ns,951
-sfc_slice_eco,cell_area_um2,7307.1
+sfc_slice_eco,cell_area_um2,7282.91
 sfc_slice_eco,core_area_um2,26190.6
 sfc_slice_eco,die_area_um2,26190.6
-sfc_slice_eco,eco_changed_cells,1369
+sfc_slice_eco,eco_changed_cells,731
 sfc_slice_eco,excepted_endpoints,0
 sfc_slice_eco,exceptions,2
-sfc_slice_eco,hold_slack_ns,0.008095
+sfc_slice_eco,hold_slack_ns,0.005871
 sfc_slice_eco,period_ns,1
-sfc_slice_eco,power_mw,18.6205
-sfc_slice_eco,setup_slack_ns,0.027688
+sfc_slice_eco,power_mw,18.6031
+sfc_slice_eco,setup_slack_ns,0.023677
 sfc_slice_eco,synth_cells,37549
 sfc_slice_eco,timed_endpoints,40546
-sfc_slice_eco,wire_length_um,407141
+sfc_slice_eco,wire_length_um,406575
