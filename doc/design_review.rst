@@ -56,12 +56,12 @@ D7   high     An AHB reset alone returned a      Credit depths held in the clk  
 D8   high     With hresetn through a             hresetn is a synchronous hclk      Runs ahb_reset and core_reset
               synchronizer, a write in the first input of the AHB logic
               cycle after release was lost
-D9   high     The top channel held 1,575 tracks  256-bit slice outputs, 128-bit     Run T21: the router leaves no
-              against 2,837 wires                compressed words, a 50 um channel  marker; own check at 68.3% of
+D9   high     The top channel held 1,575 tracks  256-bit slice outputs, 128-bit     Run T24: the router leaves no
+              against 2,837 wires                compressed words, a 50 um channel  marker; own check at 67.0% of
                                                                                     the free tracks
-D10  medium   Slices 0 to 2's clock crossed      Those clocks run along the band    Run T21: clock slew within its
+D10  medium   Slices 0 to 2's clock crossed      Those clocks run along the band    Run T24: clock slew within its
               200 um of unbuffered M7, 85 to     channel with buffers               limits at every corner; data
-              140 ps of slew against 80                                             slew misses (364 pins)
+              140 ps of slew against 80                                             slew misses (212 pins)
 D11  medium   The top's registers alone come to  Top estimate raised to about       First synthesis, runs table
               about 14,000 cells                 19,000, settled by synthesis
 D12  medium   A column of 64 or more left the    The entry is dropped and counted   Run malformed
@@ -160,9 +160,9 @@ L5   medium   Four job slots leave a port idle   None in the design: jobs start 
                                                                                     rule changed
 L6   medium   The slice outline came from 8,422  The slice is 722 rows tall in      Run S9: 47.0% of the core at
               flops, not the 9,000 now held      place of 765                       routing, against 48%
-L7   medium   Crossing wires over an upper       Route them on M7 alone, each on    Run T21: 141 of 1,623 run over
+L7   medium   Crossing wires over an upper       Route them on M7 alone, each on    Run T24: 167 of 1,623 run over
               slice were given M6, which the     its own track three tracks from    1.1 times their straight length
-              slice owns                         the next, the free tracks fenced   (worst 2.17); the far ends of
-                                                 while the router runs              most pass 160 ps, 364 pins
+              slice owns                         the next, the free tracks fenced   (worst 2.09); the far ends of
+                                                 while the router runs              most pass 160 ps, 212 pins
                                                                                     over in all
 ==== ======== ================================== ================================== ==============================

@@ -89,6 +89,23 @@ Flat timing, SS setup      -103.4 ps                    -11.9 ps
 Flat timing, hold          met                          -6.6 ps at FF, +2.1 ps at SS
 ========================== ============================ ============================
 
+The verdict lines of T24's sign-off report are these:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 871 s
+           fail slew/func/SS: 212 pins over; worst band2_buf2941/A 0.4673 ns (at most 0.16)
+   OPEN  slack        35 of 36 items passed, 881 s
+           fail setup/func/SS: -0.011135 ns (at least 0), u_noc1.hold_err[1]$_DFFE_PP_/QN to u_link5.fill_data_n[101]$_DFF_P_/D; 1 of 43515 endpoints miss
+   OPEN  mutants      1 of 2 items passed, 1091 s
+   PASS  lvs          7 of 7 items passed, 1346 s
+   PASS  ir           2 of 2 items passed, 2174 s
+   FAIL  clocks       16 of 17 items passed, 2500 s
+           fail pending/*: nothing fails under the pending row lovcen_sfc:clocks: remove the row
+   PASS  routing      5 of 5 items passed, 3309 s
+   PASS  drc          3 of 3 items passed, 5024 s
+   SIGNOFF FAIL lovcen_sfc (not signed off): 25 passed; failed: clocks; open: mutants, slack, electrical
+
 The clocks check of T24 failed on one item alone: the pending list
 still held a row for the port skew of clk, which the run then met, and
 the row was taken out after the run. The remaining setup miss
@@ -111,9 +128,57 @@ change check) and signs off as a whole (SIGNOFF PASS, 29 checks): setup
 slew 107.8 ps. In the eight placements of T24 the slice's ports hold
 +1.7 ps at FF (``u_slice0``) and +16.4 ps of setup at SS (``u_slice1``).
 
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 440 s
+   PASS  slack        36 of 36 items passed, 441 s
+   PASS  frozen       6 of 6 items passed, 168 s
+   SIGNOFF PASS sfc_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Run E7 is the top's ECO stage on T24 with E6's slice views and the
 parasitics of T24's DEF. It held the 1,623 crossing wires, added 233
 cells, resized 288 and moved 6 of 119,661, and routed 855 nets again
 with no marker left. The router's extraction then read setup -145.2 ps
 at SS on the hub-to-link paths (``u_link3.fill_data_n[56]``) and hold
 +1.8 ps with 10 ps of uncertainty.
+
+A partial sign-off of E7 (slack, electrical, clocks, frozen, equiv,
+LVS, parasitics, corners, placement and drop, six jobs) read the
+figures below. DRC, routing, the bench, mutants and gate simulation
+were not run on it.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 326 s
+   OPEN  electrical   7 of 13 items passed, 651 s
+           fail slew/func/SS: 1755 pins over; worst band2_buf2941/A 0.472 ns (at most 0.12)
+   FAIL  slack        35 of 36 items passed, 654 s
+           fail setup/func/SS: -0.11709 ns (at least 0), u_noc0.hold_err[2]$_DFFE_PP_/QN to u_link3.fill_data_n[56]$_DFF_P_/D; 5 of 43515 endpoints miss
+   PASS  lvs          7 of 7 items passed, 746 s
+   PASS  ir           2 of 2 items passed, 1714 s
+   PASS  clocks       16 of 16 items passed, 2039 s
+
+Hold met at every corner with 10 ps of uncertainty (+4.6 ps at FF),
+the drop read 0.67% (4.7 mV) and the port skew of clk 37.5, 29.6 and
+43.4 ps at SS, TT and FF. The project's checks on E7 gave 0.44% of the
+base's instances changed (limit 4%), no memory moved, 3.7% hold buffers,
+15.2% SLVT, a cluster skew of 183.2 ps, 172 crossings over 1.1 times
+straight, and in flat timing -117.2 ps of setup at SS and -16.0 ps of
+hold at FF at the write port's data outputs.
+
+5 Not done
+==========
+
+- T24's remaining setup miss was not taken through a third repair
+  round, and E7 was not taken through a round at SS alone on its own
+  routed wires, which the base needed to reach -11 ps.
+- E7 had no DRC, routing, bench, mutant or gate-level run, and the
+  top's ECO views were not built.
+- The flat hold miss at FF at the write port's outputs was found on
+  T24 and not worked on.
+- Wider M7 crossings were ruled out by reading the kit's width table
+  (0.032, 0.160 um and up) and the 0.072 um spacing of a wide wire,
+  which give four tracks a wire and 138 um for a slice's 541 crossings
+  against its 134 um, not by a run.
+- No release tag was set, because the top's ECO revision has had two
+  attempts (E4 and E7) and a partial sign-off.

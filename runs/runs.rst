@@ -74,7 +74,7 @@ T22   lovcen_sfc sign-off, partial    -19.2     -72.7        n/a     n/a        
 T23   lovcen_sfc routing, stopped     +1.8      n/a          +10.4   n/a           0      n/a        42,236  scratch
 T24   lovcen_sfc sign-off, whole      -11.1     -11.1        +6.9    n/a           0      15,281     42,236  c1ab967
 E6    sfc_slice  ECO, sign-off, whole +23.7     0            +5.9    n/a           0      7,283      n/a     c1ab967
-E7    lovcen_sfc ECO, sign-off, part. see 13    n/a          +1.8    allowed       0      n/a        n/a     c1ab967
+E7    lovcen_sfc ECO, sign-off, part. -117.1    -270.7       +4.6    allowed       0      n/a        n/a     c1ab967
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
