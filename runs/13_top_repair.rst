@@ -108,7 +108,9 @@ The verdict lines of T24's sign-off report are these:
 
 The clocks check of T24 failed on one item alone: the pending list
 still held a row for the port skew of clk, which the run then met, and
-the row was taken out after the run. The remaining setup miss
+the row was taken out after the run. A run of the clocks check alone
+on the same layout without the row (``--only clocks``, four jobs)
+passed all 16 items. The remaining setup miss
 (``u_noc1.hold_err[1]`` to ``u_link5.fill_data_n[101]``) lies on a
 path whose buffers the last repair added on global routes. Flat timing
 now reads the parasitics that sign-off reads, and agrees with it on
