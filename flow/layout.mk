@@ -131,7 +131,8 @@ $(TOP_DIR)/8_%.spef: $(TOP_DIR)/8_%.def $(SLICE_DIR)/sfc_slice.lef scripts/extra
 TOP_FIX := $(TOP_SETTINGS) $(ECO_HOOK) flow/eco.tcl flow/top/fix.tcl $(TOP_SDC) $(TOP_VIEWS)
 
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,8_repair,$(TOP_FIX) $(TOP_DIR)/8_detail.odb $(TOP_DIR)/8_detail.spef,$(TOP_DIR)/8_repair.def $(TOP_DIR)/8_repair.v))
-$(eval $(call layout_stage,$(TOP_DIR),flow/top,8_route,$(TOP_FIX) $(TOP_DIR)/8_repair.odb $(TOP_DIR)/8_repair.spef,$(TOP_DIR)/final.def $(TOP_DIR)/final.v))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,8_setup,$(TOP_FIX) $(TOP_DIR)/8_repair.odb $(TOP_DIR)/8_repair.spef,$(TOP_DIR)/8_setup.def $(TOP_DIR)/8_setup.v))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,8_route,$(TOP_FIX) $(TOP_DIR)/8_setup.odb $(TOP_DIR)/8_setup.spef,$(TOP_DIR)/final.def $(TOP_DIR)/final.v))
 
 $(TOP_DIR)/sums/9_gds.sum: flow/gds.py $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_DIR)/sfc_slice.lef FORCE
 	$(sum_inputs)

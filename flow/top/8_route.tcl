@@ -1,12 +1,12 @@
 # ------------------------------------------------------------------
-# 8_route.tcl  Top setup repair at SS alone, on routed wires
+# 8_route.tcl  Last top setup repair at SS alone, on routed wires
 # ------------------------------------------------------------------
-# The first repair's new cells were timed on global routes and with
-# both corners loaded, and in run T22 the compressed write port's inputs
-# then missed setup by 19 ps at sign-off. This round times them routed,
-# at the slow corner alone.
-set fix_source  8_repair
-set fix_spef    8_repair.spef
+# The round before this one times its own new buffers on global
+# routes. In run T24, 229 of them read +23.6 ps there and the routed
+# top missed by 11.1 ps on one path through them at sign-off. This
+# round times that round's cells on their routed wires.
+set fix_source  8_setup
+set fix_spef    8_setup.spef
 set fix_stage   8_route
 set fix_def     final.def
 set fix_netlist final.v

@@ -2,25 +2,43 @@
 # fix.tcl  Setup, hold and slew repair of the routed top
 # ------------------------------------------------------------------
 # The stage that sources this file names its source database and
-# parasitics, its own stage and the DEF and netlist that it writes.
+# parasitics, its own stage and the DEF and netlist that it writes. The
+# ECO revision's stages also name its folder, its slice views, its
+# constraints and its slew margin.
 source flow/common.tcl
 source flow/settings/top.tcl
 source flow/top/procs.tcl
 source flow/eco.tcl
 
-read_db build/lovcen_sfc/$fix_source.odb
-file mkdir build/lovcen_sfc/reports
+if {![info exists fix_dir]} {
+  set fix_dir build/lovcen_sfc
+}
+if {![info exists fix_slice_dir]} {
+  set fix_slice_dir build/sfc_slice
+}
+if {![info exists fix_sdc]} {
+  set fix_sdc {constraints/lovcen_sfc.func.sdc}
+}
+if {![info exists fix_slew_margin]} {
+  set fix_slew_margin $repair_slew_margin
+  set fix_cap_margin $repair_cap_margin
+}
+
+read_db $fix_dir/$fix_source.odb
+file mkdir $fix_dir/reports
 
 # ------------------------------------------------------------------
 # Corners and parasitics
 # ------------------------------------------------------------------
 
 define_corner_scenes $fix_corners [list \
-  slow build/sfc_slice/sfc_slice_slow.lib \
-  fast build/sfc_slice/sfc_slice_fast.lib]
+  slow $fix_slice_dir/sfc_slice_slow.lib \
+  fast $fix_slice_dir/sfc_slice_fast.lib]
 
 set ::clock_tree_built 1
-read_constraints constraints/lovcen_sfc.func.sdc
+foreach file $fix_sdc {
+  read_constraints $file
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 set_kit_rc
@@ -32,7 +50,7 @@ eco_tool_settings
 # because extraction drops the router's patches from the database. The
 # kit has one set of rules, so one file serves both corners.
 foreach corner $fix_corners {
-  read_spef -corner $corner build/lovcen_sfc/$fix_spef
+  read_spef -corner $corner $fix_dir/$fix_spef
 }
 
 # ------------------------------------------------------------------
@@ -75,7 +93,7 @@ if {[llength $fix_corners] > 1} {
   repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_size_down -skip_cell_moves
 }
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
 
 report_worst_slack -max
 report_worst_slack -min
@@ -98,14 +116,14 @@ if {[llength $removed] > 0} {
 set touched [destroy_touched_wires $base_nets [concat $added $resized $moved]]
 puts "changes: [llength $added] added, [llength $resized] resized, [llength $moved] moved, $touched nets routed again"
 
-global_route -end_incremental -congestion_report_file build/lovcen_sfc/reports/${fix_stage}_congestion.rpt
+global_route -end_incremental -congestion_report_file $fix_dir/reports/${fix_stage}_congestion.rpt
 
 # ------------------------------------------------------------------
 # Route and fill
 # ------------------------------------------------------------------
 
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc build/lovcen_sfc/reports/${fix_stage}_drc.rpt -verbose 1
+  -output_drc $fix_dir/reports/${fix_stage}_drc.rpt -verbose 1
 
 filler_placement $filler_cells
 global_connect
@@ -117,15 +135,15 @@ check_placement
 
 # The DEF is written ahead of extraction, which drops the router's
 # patches from the database.
-stage_done build/lovcen_sfc/$fix_stage.odb
-write_def build/lovcen_sfc/$fix_def
-write_verilog build/lovcen_sfc/$fix_netlist
+stage_done $fix_dir/$fix_stage.odb
+write_def $fix_dir/$fix_def
+write_verilog $fix_dir/$fix_netlist
 
 # ------------------------------------------------------------------
 # Reports on extracted wires
 # ------------------------------------------------------------------
 
-check_antennas -report_file build/lovcen_sfc/reports/${fix_stage}_antenna.rpt
+check_antennas -report_file $fix_dir/reports/${fix_stage}_antenna.rpt
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 report_design_area
 report_worst_slack -max
