@@ -128,7 +128,7 @@ early-top: $(BUILD)/lovcen_sfc/synth.v slice-abstract
 # slice fails, then the project's own checks, then the ECO revision
 # built from the routed base and judged the same way, so that every
 # failure shows.
-signoff: $(SLICE_FINAL_GDS) $(TOP_FINAL_GDS) $(MEMORY_VIEWS)
+signoff: $(SLICE_FINAL_GDS) $(TOP_FINAL_GDS) slice-abstract $(MEMORY_VIEWS)
 	status=0; \
 	$(SIGNOFF) signoff/sfc_slice.toml || status=1; \
 	$(SIGNOFF) signoff/lovcen_sfc.toml || status=1; \
@@ -149,7 +149,7 @@ test-checks: test-check-floorplan test-equiv test-netlist-sims test-check-target
 signoff-slice: $(SLICE_FINAL_GDS) $(MEMORY_VIEWS)
 	$(SIGNOFF) signoff/sfc_slice.toml
 
-signoff-top: $(TOP_FINAL_GDS)
+signoff-top: $(TOP_FINAL_GDS) slice-abstract
 	$(SIGNOFF) signoff/lovcen_sfc.toml
 
 # ------------------------------------------------------------------
