@@ -124,11 +124,27 @@ ECO_TOP_INPUTS := $(TOP_DIR)/8_route.odb $(ECO_TOP_SPEF_DIR)/SS.spef $(ECO_TOP_S
 $(ECO_TOP_DIR)/sums/9_eco.sum: flow/top/9_eco.tcl $(ECO_COMMON) $(ECO_TOP_INPUTS) FORCE
 	$(sum_inputs)
 
-$(ECO_TOP_DIR)/8_route.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v &: $(ECO_TOP_DIR)/sums/9_eco.sum
+$(ECO_TOP_DIR)/9_eco.odb $(ECO_TOP_DIR)/9_eco.def $(ECO_TOP_DIR)/9_eco.v &: $(ECO_TOP_DIR)/sums/9_eco.sum
 	@mkdir -p $(ECO_TOP_DIR)/logs
 	@echo "layout: flow/top/9_eco.tcl"
 	@ECO_SPEF_DIR=$(ECO_TOP_SPEF_DIR) $(PNR) flow/top/9_eco.tcl \
 	  > $(ECO_TOP_DIR)/logs/9_eco.log 2>&1 || { tail -30 $(ECO_TOP_DIR)/logs/9_eco.log; exit 1; }
+
+# The ECO's routed wires, extracted as sign-off extracts them, for the
+# setup round at SS that follows
+$(ECO_TOP_DIR)/9_eco.spef: $(ECO_TOP_DIR)/9_eco.def $(ECO_SLICE_DIR)/sfc_slice.lef scripts/extract.tcl $(LAYOUT_COMMON)
+	@echo "parasitics: $<"
+	@EXTRACT_SOURCE=$< EXTRACT_LEFS=$(ECO_SLICE_DIR)/sfc_slice.lef EXTRACT_SPEF=$@ $(EXTRACT) scripts/extract.tcl \
+	  > $(ECO_TOP_DIR)/logs/9_eco_extract.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/9_eco_extract.log; exit 1; }
+
+$(ECO_TOP_DIR)/sums/9_setup.sum: flow/top/9_setup.tcl flow/top/fix.tcl $(ECO_COMMON) $(TOP_SETTINGS) \
+                                 $(ECO_TOP_DIR)/9_eco.odb $(ECO_TOP_DIR)/9_eco.spef \
+                                 $(ECO_SLICE_DIR)/sfc_slice_slow.lib $(ECO_SLICE_DIR)/sfc_slice_fast.lib \
+                                 constraints/lovcen_sfc.func.sdc constraints/lovcen_sfc_eco.func.sdc FORCE
+	$(sum_inputs)
+
+$(ECO_TOP_DIR)/8_route.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v &: $(ECO_TOP_DIR)/sums/9_setup.sum
+	$(call run_layout,flow/top/9_setup.tcl,$(ECO_TOP_DIR)/logs/9_setup.log)
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_DIR)/sfc_slice.lef flow/gds.py
 	$(call eco_views,top)

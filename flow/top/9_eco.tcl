@@ -110,9 +110,12 @@ check_placement
 # Views
 # ------------------------------------------------------------------
 
-stage_done $eco_dir/8_route.odb
-write_def $eco_dir/final.def
-write_verilog $eco_dir/final.v
+# The DEF is written ahead of extraction, which drops the router's
+# patches from the database. The setup round on these routed wires
+# (9_setup) writes the revision's final database.
+stage_done $eco_dir/9_eco.odb
+write_def $eco_dir/9_eco.def
+write_verilog $eco_dir/9_eco.v
 
 set out [open $eco_dir/reports/9_eco_changes.txt w]
 puts $out "base_instances [dict size $base_places]"

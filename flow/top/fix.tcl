@@ -85,6 +85,17 @@ global_route -start_incremental -allow_congestion
 # at SS in run T22), so the ports' setup is read too kindly. A round
 # with the slow corner alone repairs setup only, and takes out no hold
 # buffer, since it cannot see hold.
+#
+# A stage that sets fix_slew_first repairs slews ahead of setup, so that
+# the setup repair times the slew repair's buffers: in the ECO
+# revision's round (run E8a) the 120 ps slew repair after setup repair
+# took setup from +15.5 to -69.8 ps.
+if {![info exists fix_slew_first]} {
+  set fix_slew_first 0
+}
+if {$fix_slew_first} {
+  repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
+}
 if {[llength $fix_corners] > 1} {
   repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin $fix_hold_margin -setup_margin $fix_setup_margin \
@@ -93,7 +104,9 @@ if {[llength $fix_corners] > 1} {
   repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_size_down -skip_cell_moves
 }
-repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
+if {!$fix_slew_first} {
+  repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
+}
 
 report_worst_slack -max
 report_worst_slack -min
