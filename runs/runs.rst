@@ -75,6 +75,13 @@ T23   lovcen_sfc routing, stopped     +1.8      n/a          +10.4   n/a        
 T24   lovcen_sfc sign-off, whole      -11.1     -11.1        +6.9    n/a           0      15,281     42,236  c1ab967
 E6    sfc_slice  ECO, sign-off, whole +23.7     0            +5.9    n/a           0      7,283      n/a     c1ab967
 E7    lovcen_sfc ECO, sign-off, part. -117.1    -270.7       +4.6    allowed       0      n/a        n/a     c1ab967
+S12c  sfc_slice  sign-off, whole      +21.4     0            +12.1   n/a           0      7,280      37,549  93d1509
+T25   lovcen_sfc sign-off, stopped    -5.8      -5.8         +9.4    n/a           0      n/a        n/a     bc0cbd9
+T25p  lovcen_sfc sign-off, partial    -5.8      -5.8         +9.4    n/a           0      n/a        n/a     8092086
+X1    lovcen_sfc routing, stopped     n/a       n/a          n/a     n/a           1,172  n/a        n/a     scratch
+E8s   sfc_slice  ECO, sign-off, whole +24.1     0            +5.9    n/a           0      n/a        n/a     9c1819e
+E8a   lovcen_sfc ECO, routing         -78.7     n/a          n/a     n/a           0      n/a        n/a     9c1819e
+E8    lovcen_sfc ECO, sign-off, part. met       0            +4.2    n/a           0      n/a        n/a     30e8caf
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -113,7 +120,14 @@ commit d0d203e took, with the figures of the router's own extraction
 (T20h after the fix stage that follows detailed routing), and T20 is
 the whole sign-off of T20h; their records are in
 12_top_crossing_tracks.rst. T21 adds the clock stage of C6, and its hold
-is the worse of SS (+9.3 ps) and FF (+4.4 ps).
+is the worse of SS (+9.3 ps) and FF (+4.4 ps). S12c to E8 were built afresh from the committed
+flow on a new machine; their records are in 14_top_rounds.rst. T25
+was stopped in its DRC check, after every other check but mutants had
+reported, and T25p renewed its slack and slew figures. X1 is T25's
+detailed route with the crossing fences kept, in a scratch copy, and
+was stopped unconverged. E8a's setup figure is flat timing on its
+extracted wires, and its DRC figure the router's. E8's hold is at FF
+with 10 ps of uncertainty.
 
 The testbench and mutant runs are listed below.
 
@@ -182,4 +196,6 @@ Record                                  Decision
                                         route, runs T20a to T21
 13_top_repair.rst                       Repair on sign-off's parasitics, SLVT clock
                                         pads, runs T22 to T24, ECO E6 and E7
+14_top_rounds.rst                       Third repair round, ECO setup rounds, crossing
+                                        coupling, runs S12c, T25, X1, E8s and E8
 ======================================= ==============================================
