@@ -160,9 +160,11 @@ L5   medium   Four job slots leave a port idle   None in the design: jobs start 
                                                                                     rule changed
 L6   medium   The slice outline came from 8,422  The slice is 722 rows tall in      Run S9: 47.0% of the core at
               flops, not the 9,000 now held      place of 765                       routing, against 48%
-L7   medium   Crossing wires over an upper       Route them on M7 alone, each on    Run T24: 167 of 1,623 run over
+L7   medium   Crossing wires over an upper       Route them on M7 alone, each on    Run T25: 160 of 1,623 run over
               slice were given M6, which the     its own track three tracks from    1.1 times their straight length
-              slice owns                         the next, the free tracks fenced   (worst 2.09); the far ends of
-                                                 while the router runs              most pass 160 ps, 212 pins
-                                                                                    over in all
+              slice owns                         the next, the free tracks fenced   (worst 2.09); 361 far ends over
+                                                 while the router runs              160 ps, all 166 with a crossing
+                                                                                    on the next track over 200 ps;
+                                                                                    fences kept to the end (X1)
+                                                                                    did not converge
 ==== ======== ================================== ================================== ==============================

@@ -19,12 +19,15 @@ timing-only script that meets the later hold and transition targets,
 with outlines, ports, clock trees and memories unchanged.
 
 The block is not signed off. The slice passes its whole sign-off in
-both revisions (runs S12b and E6). The top's whole sign-off (run T24)
-is clean in routing, DRC and LVS, meets hold, the drop, the clock slew
-and the port skews, and misses setup at SS by 11 ps on one path and the
-data transitions of its crossing wires. The open items stand in the
-README's status section. The figures in this document are those of
-runs S12, T24, E6 and E7.
+both revisions (runs S12c and E8s). The top of run T25 is clean in
+routing and LVS, meets hold, the drop, the clock slew and the port
+skews, and misses setup at SS by 5.8 ps on one path and the data
+transitions of its crossing wires; its DRC check did not finish. The
+top's ECO revision (run E8) meets setup and hold with 10 ps of
+uncertainty in a partial sign-off. The open items stand in the
+README's status section. The hand-off files and the arrivals,
+placements and drop below come from runs S12, T24 and E6, whose views
+were the last built; the change list comes from runs E8s and E8.
 
 2 Hand-off files
 ================
@@ -249,14 +252,15 @@ The table below is taken from the ECO stage's report of each level
 (``reports/13_eco_changes.txt`` and ``9_eco_changes.txt``) and the ECO
 check. Every change must keep the outline, ports, clock trees and
 memories, and at most 4% of a level's instances may be added, resized
-or moved. The slice's row is run E6 on the base of run S12, the top's
-run E7 on the base of run T24.
+or moved. The slice's row is run E8s on the base of run S12c, the
+top's run E8 on the base of run T25, both as the project's ECO check
+counts them against the base's final DEF (fill and decap left out).
 
 ========== ============ ========= ========= ========= ================== =========
 Level      Instances    Added     Resized   Moved     Share of instances Limit
 ========== ============ ========= ========= ========= ================== =========
-sfc_slice  52,519       67        646       18        1.36%              4%
-lovcen_sfc 119,661      233       288       6         0.44%              4%
+sfc_slice  52,519       69        644       15        1.36%              4%
+lovcen_sfc 119,441      381       371       17        0.63%              4%
 ========== ============ ========= ========= ========= ================== =========
 
 9 Not included
@@ -264,11 +268,13 @@ lovcen_sfc 119,661      233       288       6         0.44%              4%
 
 The hand-off does not include the following:
 
-- A sign-off of the top. The base revision's top views come from a
-  layout that misses setup at SS by 11 ps on one path and the 160 ps
-  data slew on 212 pins (run T24).
-- Views of the top's ECO revision, whose sign-off (run E7) was partial.
-  The slice's ECO revision signs off (run E6).
+- A sign-off of the top. The base revision's top views were last built
+  from run T24, a layout that misses setup at SS by 11 ps on one path
+  and the 160 ps data slew on 212 pins. The top of run T25 (setup
+  -5.8 ps, 368 pins over 160 ps) has no views, because its whole
+  sign-off did not finish.
+- Views of the top's ECO revision, whose sign-off (run E8) was partial.
+  The slice's ECO revision signs off (runs E6 and E8s).
 - Layouts or timing views of the memories beyond the kit's own. The
   memories' typical-only views make every timing figure an estimate.
 - A netlist with supply connections, a CDL netlist, power or
