@@ -185,11 +185,16 @@ gate simulation did not run on E8.
    OPEN  electrical   7 of 13 items passed, 1481 s
            fail slew/func/SS: 1601 pins over; worst band2_buf2941/A 0.4697 ns (at most 0.12)
    PASS  slack        36 of 36 items passed, 1488 s
+   PASS  clocks       16 of 16 items passed, 3879 s
+   figures: ... setup_slack_ns=0.008247 hold_slack_ns=0.004168 timed_endpoints=92729 ...
 
 Setup at SS and hold at SS and FF with 10 ps of uncertainty are met
-(E7: -117.1 ps); hold reads +4.2 ps at FF and +21.2 ps at SS in the
-run's reports. The clocks, constraint, drop and power checks of E8 had
-not reported when this record was written. The revision's own checks: flat timing -10.0 ps at SS
+(E7: -117.1 ps): setup +8.2 ps at SS, hold +4.2 ps at FF and
++21.2 ps at SS. The structure, placement, grid, parasitics, corners,
+exceptions, constrained and sdc checks passed too. The drop and power
+checks stopped at first on the slice's missing ECO report, which the
+slice's sign-off, running beside them, had not yet written; their
+second run is below. The revision's own checks: flat timing -10.0 ps at SS
 at the inputs ``tile1_req_valid``, ``tile0_req_valid`` and
 ``noc0_rsp_data`` (every register-to-register path met), and hold
 -1.9 ps at SS and -17.3 ps at FF at the output ports of the

@@ -81,7 +81,7 @@ T25p  lovcen_sfc sign-off, partial    -5.8      -5.8         +9.4    n/a        
 X1    lovcen_sfc routing, stopped     n/a       n/a          n/a     n/a           1,172  n/a        n/a     scratch
 E8s   sfc_slice  ECO, sign-off, whole +24.1     0            +5.9    n/a           0      n/a        n/a     9c1819e
 E8a   lovcen_sfc ECO, routing         -78.7     n/a          n/a     n/a           0      n/a        n/a     9c1819e
-E8    lovcen_sfc ECO, sign-off, part. met       0            +4.2    n/a           0      n/a        n/a     30e8caf
+E8    lovcen_sfc ECO, sign-off, part. +8.2      0            +4.2    n/a           0      n/a        n/a     30e8caf
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's

@@ -24,6 +24,16 @@ lovcen_sfc,setup_slack_ns,-0.011135
 lovcen_sfc,synth_cells,42236
 lovcen_sfc,timed_endpoints,92729
 lovcen_sfc,wire_length_um,2.08658e+06
+lovcen_sfc_eco,cell_area_um2,15279.4
+lovcen_sfc_eco,core_area_um2,468428
+lovcen_sfc_eco,die_area_um2,468428
+lovcen_sfc_eco,excepted_endpoints,1492
+lovcen_sfc_eco,exceptions,16
+lovcen_sfc_eco,hold_slack_ns,0.004168
+lovcen_sfc_eco,max_delays_ns,1
+lovcen_sfc_eco,period_ns,1
+lovcen_sfc_eco,setup_slack_ns,0.008247
+lovcen_sfc_eco,timed_endpoints,92729
 sfc_slice,bench_compress_rows_per_kcycle,69.8
 sfc_slice,bench_cwr_bytes_per_write,15.9
 sfc_slice,bench_cwr_writes_per_kcycle,242.8
