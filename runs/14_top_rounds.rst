@@ -193,8 +193,10 @@ Setup at SS and hold at SS and FF with 10 ps of uncertainty are met
 +21.2 ps at SS. The structure, placement, grid, parasitics, corners,
 exceptions, constrained and sdc checks passed too. The drop and power
 checks stopped at first on the slice's missing ECO report, which the
-slice's sign-off, running beside them, had not yet written; their
-second run is below. The revision's own checks: flat timing -10.0 ps at SS
+slice's sign-off, running beside them, had not yet written. In their
+second run (``--only power,ir --record``) the power check passed
+(180.8 mW); its drop check had not reported when this record was
+committed, so the revision's drop stands at E7's 0.67%. The revision's own checks: flat timing -10.0 ps at SS
 at the inputs ``tile1_req_valid``, ``tile0_req_valid`` and
 ``noc0_rsp_data`` (every register-to-register path met), and hold
 -1.9 ps at SS and -17.3 ps at FF at the output ports of the
@@ -211,7 +213,8 @@ channel tracks 67.7%, cluster skew 180.9 ps and 165 crossings over
 - T25's whole sign-off did not finish its DRC check (91 of 957 windows
   in two hours) and did not report its mutant check. Run T25p renewed
   its slack and slew figures (``--only slack,electrical,parasitics,
-  corners,clocks --record``).
+  corners,clocks --record``): setup -5.8 ps, hold +9.4 ps, 368 pins
+  over 160 ps, clocks 16 of 16 passed, verdict SIGNOFF PARTIAL.
 - E8's sign-off was partial, as listed above, and its hand-off views
   were not built; neither were the base top's views of T25, whose
   whole sign-off wrote no report.

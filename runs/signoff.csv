@@ -16,11 +16,11 @@ lovcen_sfc,core_area_um2,468428
 lovcen_sfc,die_area_um2,468428
 lovcen_sfc,excepted_endpoints,1492
 lovcen_sfc,exceptions,16
-lovcen_sfc,hold_slack_ns,0.006909
+lovcen_sfc,hold_slack_ns,0.00945
 lovcen_sfc,max_delays_ns,1
 lovcen_sfc,period_ns,1
 lovcen_sfc,power_mw,180.756
-lovcen_sfc,setup_slack_ns,-0.011135
+lovcen_sfc,setup_slack_ns,-0.005833
 lovcen_sfc,synth_cells,42236
 lovcen_sfc,timed_endpoints,92729
 lovcen_sfc,wire_length_um,2.08658e+06
@@ -32,6 +32,7 @@ lovcen_sfc_eco,exceptions,16
 lovcen_sfc_eco,hold_slack_ns,0.004168
 lovcen_sfc_eco,max_delays_ns,1
 lovcen_sfc_eco,period_ns,1
+lovcen_sfc_eco,power_mw,180.833
 lovcen_sfc_eco,setup_slack_ns,0.008247
 lovcen_sfc_eco,timed_endpoints,92729
 sfc_slice,bench_compress_rows_per_kcycle,69.8
