@@ -194,9 +194,8 @@ Setup at SS and hold at SS and FF with 10 ps of uncertainty are met
 exceptions, constrained and sdc checks passed too. The drop and power
 checks stopped at first on the slice's missing ECO report, which the
 slice's sign-off, running beside them, had not yet written. In their
-second run (``--only power,ir --record``) the power check passed
-(180.8 mW); its drop check had not reported when this record was
-committed, so the revision's drop stands at E7's 0.67%. The revision's own checks: flat timing -10.0 ps at SS
+second run (``--only power,ir --record``) both passed: 180.8 mW, and
+a drop of 0.68% (4.7 mV) on VSS and 0.67% on VDD against 1.4%. The revision's own checks: flat timing -10.0 ps at SS
 at the inputs ``tile1_req_valid``, ``tile0_req_valid`` and
 ``noc0_rsp_data`` (every register-to-register path met), and hold
 -1.9 ps at SS and -17.3 ps at FF at the output ports of the
