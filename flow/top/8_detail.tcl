@@ -37,19 +37,10 @@ check_placement
 # ------------------------------------------------------------------
 
 # The crossings go first, each onto an open track between the fences.
-# That call routes without timing, which keeps the crossings away from
-# their neighbours: with timing it left 95 pairs of crossings on shared
-# tracks and 1,088 violations, and from there a route without the
-# fences moved crossings onto the free tracks beside others (run T25:
-# 153 crossings beside another, all over 200 ps of slew at SS). The
-# fences stay until both calls are done, and the second call, with
-# timing, settles what the first left. The router also moved crossings
-# off a slice's outer tracks into the channels beside it, where no
-# fence stood, and packed them there on neighbouring tracks (run T26:
-# 120 crossing wires, the worst slews of the run), so the channels of
-# the upper row get fences too.
+# Without that a few of them met on one track and stayed there to the
+# end of the route (six of 1,623 in run T20f). The fenced route is cut
+# short, and a second route without the fences settles what it left.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set crossing_nets {}
 foreach inst [$block getInsts] {
   if {[regexp {^(cross|link)[0-9]+_buf} [$inst getName]]} {
@@ -59,24 +50,10 @@ foreach inst [$block getInsts] {
 puts "crossing nets: [llength $crossing_nets]"
 set fenced_route_seconds 600
 
-set channel_fence_count 0
-foreach {left right} {u_slice3 u_slice4 u_slice4 u_slice5 u_slice5 {}} {
-  set box [[$block findInst $left] getBBox]
-  set x1 [expr {[$box xMax] / double($dbu)}]
-  set x2 [expr {$right eq "" ? $x1 + $channel_x : [[[$block findInst $right] getBBox] xMin] / double($dbu)}]
-  incr channel_fence_count [llength [channel_fences $x1 $x2 \
-    [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
-    $crossing_track_layer $crossing_tracks_per_wire]]
-}
-puts "channel fences: $channel_fence_count"
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route_first $crossing_nets $fenced_route_seconds \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc build/lovcen_sfc/reports/8_detail_fenced_drc.rpt -verbose 1
-
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc build/lovcen_sfc/reports/8_detail_drc.rpt -verbose 1
 
 set crossing_layer [[[ord::get_db] getTech] findLayer $crossing_track_layer]
 set fences 0
@@ -88,6 +65,9 @@ foreach obstruction [$block getObstructions] {
   }
 }
 puts "crossing fences removed: $fences"
+
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc build/lovcen_sfc/reports/8_detail_drc.rpt -verbose 1
 
 # ------------------------------------------------------------------
 # Final views

@@ -331,42 +331,14 @@ proc crossing_corridors {inst layer_name tracks_per_wire gap} {
 proc crossing_fences {inst upper layer_name tracks_per_wire} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set taken [dict create]
-  foreach x [dict values [crossing_tracks $inst $layer_name $tracks_per_wire]] {
-    dict set taken [expr {round($x * $dbu)}] 1
-  }
-  set box [$upper getBBox]
-  return [track_fences [$box xMin] [$box yMin] [$box xMax] [$box yMax] $taken \
-    $layer_name $tracks_per_wire 0]
-}
-
-# The same fences over a channel between two upper slices, which holds
-# no crossing's own track but takes the crossings that the router moves
-# off a slice's outer tracks (run T26: 120 crossing wires in the three
-# channels of the upper row, packed on neighbouring tracks). The
-# slices' open tracks beyond the box's edges are not known here, so
-# spares keep a crossing's step from both edges.
-proc channel_fences {x1 x2 y1 y2 layer_name tracks_per_wire} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [track_fences [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] [dict create] \
-    $layer_name $tracks_per_wire 1]
-}
-
-# Fences on the tracks of a box (corners in database units) that are
-# clear of the supply straps and neither an own track (a dict keyed by
-# x in database units) nor a spare. With edges_open, the tracks just
-# outside the box count as open.
-proc track_fences {box_x1 box_y1 box_x2 box_y2 taken layer_name tracks_per_wire edges_open} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   lassign [track_grid $layer_name] origin pitch
   set half [expr {[$layer getWidth] / 2}]
-  set y1 $box_y1
-  set y2 $box_y2
+  set box [$upper getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
 
-  # Supply shapes over the box, widened by the wide-metal spacing
+  # Supply shapes over the slice, widened by the wide-metal spacing
   set clearance [expr {[$layer getWidth] / 2.0 / $dbu + 0.080}]
   set straps {}
   foreach net [$block getNets] {
@@ -386,10 +358,14 @@ proc track_fences {box_x1 box_y1 box_x2 box_y2 taken layer_name tracks_per_wire 
     }
   }
 
+  set taken [dict create]
+  foreach x [dict values [crossing_tracks $inst $layer_name $tracks_per_wire]] {
+    dict set taken [expr {round($x * $dbu)}] 1
+  }
   # Open tracks: the crossings' own, and spares a crossing's step from
   # any other open track, which give the router room to settle
-  set first [expr {int(ceil(($box_x1 / double($dbu) - $origin) / $pitch))}]
-  set last  [expr {int(floor(($box_x2 / double($dbu) - $origin) / $pitch))}]
+  set first [expr {int(ceil(([$box xMin] / double($dbu) - $origin) / $pitch))}]
+  set last  [expr {int(floor(([$box xMax] / double($dbu) - $origin) / $pitch))}]
   set own {}
   for {set track $first} {$track <= $last} {incr track} {
     if {[dict exists $taken [expr {round(($origin + $track * $pitch) * $dbu)}]]} {
@@ -397,8 +373,7 @@ proc track_fences {box_x1 box_y1 box_x2 box_y2 taken layer_name tracks_per_wire 
     }
   }
   set fences {}
-  set last_open [expr {$edges_open ? $first - 1 : -1000000}]
-  set beyond [expr {$edges_open ? $last + 1 : 1000000}]
+  set last_open -1000000
   set next_index 0
   for {set track $first} {$track <= $last} {incr track} {
     set x [expr {$origin + $track * $pitch}]
@@ -406,7 +381,7 @@ proc track_fences {box_x1 box_y1 box_x2 box_y2 taken layer_name tracks_per_wire 
     while {$next_index < [llength $own] && [lindex $own $next_index] < $track} {
       incr next_index
     }
-    set next_own [expr {$next_index < [llength $own] ? [lindex $own $next_index] : $beyond}]
+    set next_own [expr {$next_index < [llength $own] ? [lindex $own $next_index] : 1000000}]
     if {$next_own == $track} {
       set last_open $track
       continue
