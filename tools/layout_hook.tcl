@@ -17,13 +17,7 @@ proc tool_keep_net_layers {nets layers} {
 }
 
 # Detailed route that takes the given nets first and stops after the
-# given seconds of wall time, with what is left unsettled. The call
-# routes without timing (-no_timing): laypnr then keeps the first nets
-# to their guides' layers and away from their neighbours, where with
-# timing it set their spacing by slack and let 95 pairs of crossings
-# share one M7 track, with 1,088 violations left when the call gave
-# up; without timing the same call from the same global route closed
-# with none in 4.5 minutes on 4 threads and left no track shared.
+# given seconds of wall time, with what is left unsettled
 proc tool_detailed_route_first {nets seconds args} {
-  detailed_route {*}$args -first_nets $nets -droute_time_limit $seconds -no_timing
+  detailed_route {*}$args -first_nets $nets -droute_time_limit $seconds
 }
