@@ -82,6 +82,9 @@ X1    lovcen_sfc routing, stopped     n/a       n/a          n/a     n/a        
 E8s   sfc_slice  ECO, sign-off, whole +24.1     0            +5.9    n/a           0      n/a        n/a     9c1819e
 E8a   lovcen_sfc ECO, routing         -78.7     n/a          n/a     n/a           0      n/a        n/a     9c1819e
 E8    lovcen_sfc ECO, sign-off, part. +8.2      0            +4.2    n/a           0      n/a        n/a     30e8caf
+T26   lovcen_sfc routing              -19.9     -64.7        -9.9    n/a           0      n/a        n/a     before 9485636
+T27   lovcen_sfc repair rounds        -71.6     -247.8       +25.3   n/a           0      n/a        n/a     312ebdf
+T28   lovcen_sfc round at SS, stopped +15.3 GR  n/a          +24.5   n/a           6      n/a        n/a     9d2bc6f
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -127,7 +130,12 @@ reported, and T25p renewed its slack and slew figures. X1 is T25's
 detailed route with the crossing fences kept, in a scratch copy, and
 was stopped unconverged. E8a's setup figure is flat timing on its
 extracted wires, and its DRC figure the router's. E8's hold is at FF
-with 10 ps of uncertainty.
+with 10 ps of uncertainty. T26 to T28 route the crossings inside their
+fences (records in 15_top_fences.rst): T26's figures are those of its
+detailed route on the router's extraction, T27's and T28's those at
+the end of their last round, on global routes (GR), with the router's
+markers; T28 is on the branch crossing-fences and was stopped when its
+round at SS left six shorts.
 
 The testbench and mutant runs are listed below.
 
@@ -198,4 +206,6 @@ Record                                  Decision
                                         pads, runs T22 to T24, ECO E6 and E7
 14_top_rounds.rst                       Third repair round, ECO setup rounds, crossing
                                         coupling, runs S12c, T25, X1, E8s and E8
+15_top_fences.rst                       Crossings routed inside their fences without
+                                        timing, runs T26 to T28
 ======================================= ==============================================

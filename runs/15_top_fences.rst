@@ -1,0 +1,118 @@
+.. ------------------------------------------------------------------
+.. 15_top_fences.rst  Crossings routed inside their fences, runs T26 to T28
+.. ------------------------------------------------------------------
+
+======================================================================
+Runs T26 to T28: crossings kept on their tracks, and the rounds after
+======================================================================
+
+1 Cause
+=======
+
+In T25, 361 of the 368 pins over the 160 ps data slew at SS are the far
+ends of crossing wires (``runs/14_top_rounds.rst``, section 3). Their
+slews were read again with the router's timer on T25's final database
+and sign-off's SS parasitics of run T25p, for each of the 1,607
+crossings with over 150 um of M7, and set against the M7 that runs
+beside each of them over at least 20 um, one, two or three tracks
+away (a script outside the project, on ``final.def``):
+
+.. code-block:: text
+
+   all crossings            1607  median 147 ps  over 160 ps: 346
+   next track taken          153  median 268 ps  over 160 ps: 153
+   second track taken        181  median 163 ps  over 160 ps: 122
+   only the third taken     1131  median 146 ps  over 160 ps:  59
+   none within three         142  median 125 ps  over 160 ps:  12
+
+A crossing with no neighbour and no detour reads 107 ps; with its
+neighbours at the floorplan's three tracks, 146 ps at the median. The
+crossings over 160 ps with only the third track taken are those with
+a detour at an end: 225 to 280 um of wire for 212 um straight. In
+T25's ``8_detail.def`` only 441 of the 1,623 crossings run on the
+track that the floorplan gave them; the others were moved onto other
+open tracks, and the route without the fences then moved some beside
+others (39 such crossings after the fenced call, 124 after the
+unfenced one, section 3 of the earlier record).
+
+The kit leaves no wider crossing wire: the deck's M7.W.3 forbids an M7
+width of an even multiple of 32 nm, the LEF's width table allows 32,
+160, 288 nm and up, and V6.M7.AUX.2 wants a V6 as wide as the M7 above
+it. A 160 nm wire with its 72 nm spacing takes 304 nm, almost five
+tracks, against the three that each crossing has.
+
+2 Fenced route without timing (T26)
+===================================
+
+The router's ``-first_nets`` call, which routes the crossings first,
+was run twice from T25's global route in a scratch copy of the first
+part of ``8_detail.tcl``, once as committed (with timing) and once
+with the router's option that routes the call without timing, which
+its help says keeps first nets to their guides' layers and away from
+their neighbours:
+
+.. code-block:: text
+
+   with timing     1,088 violations left when the call gave up (3 min 35 s), 95 tracks shared by two crossings
+   without timing  0 violations (4 min 29 s, 4 threads), no track shared, 17 pairs on neighbouring tracks
+
+T26 is ``8_detail`` with the call without timing and the unfenced
+second call as before. The second call found no violation, but moved
+crossings beside others (``_001798_`` from 96.400 to 93.776 um, next
+to ``_001799_``). On T26's ``8_detail`` parasitics (the project's
+extraction, as sign-off extracts): 154 crossing ends over 160 ps, 37
+of them beside another crossing, and 120 crossing wires moved off the
+slices' outer tracks into the channels beside the upper slices, where
+no fence stood, packed on neighbouring tracks (up to 442 ps, the worst
+slews of the run after three crossings of 350 to 440 um of wire).
+
+3 Fences kept, and over the channels (T27, T28)
+===============================================
+
+T27 keeps the fences through both calls of ``8_detail`` and fences the
+channels between slices 3 and 4 and between slices 4 and 5, and a
+strip of a channel's width right of slice 5, with a spare track a
+crossing's step apart. After ``8_detail`` only four crossings ran
+beside another, and 112 crossing ends read over 160 ps. The strip
+right of slice 5 held ten of the notch's M7 pins (shorts with the
+fences, gone once they were removed) and the hub's wires to the upper
+row: the repair rounds ended at -71.6 ps at SS on the hub's inputs of
+slice 5's link, through one 50 fF wire with 152 ps of delay.
+
+.. code-block:: text
+
+   8_repair  start -12.99 ps (extracted) ... end -8.93 ps (global routes); 1,720 added, 399 resized
+   8_setup   start -98.74 ps ... end -68.80 ps
+   8_route   start -68.46 ps ... end -71.55 ps
+
+T28 leaves the strip right of slice 5 unfenced. After ``8_detail``: no
+violation, two pairs of crossings on neighbouring tracks, 126
+crossing ends over 160 ps. ``8_repair`` routed clean after 16 minutes
+(T25: 4). ``8_setup`` started at -65.8 ps; its setup repair reached
++15.3 ps, and its slew repair after it took the round to -67.1 ps
+with 48 buffers on the hub's wires. With the slew repair first, as in
+the ECO revision's rounds, the round ended at +15.3 ps on global
+routes, but its detailed route left six shorts at slice 5's upper
+right corner and link box after 21 minutes, and the extraction refused
+the layout (RCX-0577). T28 was stopped there.
+
+4 Decision
+==========
+
+None of T26 to T28 reached a routed top that times better than T25:
+each cut the crossing ends over 160 ps at detailed route (346 in T25's
+final layout; 154, 112 and 126), but T27's rounds missed setup by
+71.6 ps and T28's did not close their route. This state keeps T25's
+flow. The changes of T26 to T28 are kept on the branch
+``crossing-fences`` (commits 9485636, 312ebdf and 9d2bc6f); the
+crossings' own tracks with the fences kept, the strip beside slice 5
+left open, and the slew repair ahead of setup are what a next round
+would start from, with the route of ``8_setup`` given room at slice 5's
+upper right corner.
+
+5 Not done
+==========
+
+- No routed top of T26 to T28 was signed off, and none has a GDS.
+- The crossings' detours at their ends (225 to 280 um of wire, section
+  1) were not worked on.
