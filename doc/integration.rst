@@ -102,9 +102,15 @@ from the sign-off runs in ``build/signoff/LEVEL_eco/``. Each can be
 named otherwise on the make command line (``VIEW_SOURCE_eco_LEVEL``,
 ``VIEW_DATABASE_eco``, ``VIEW_SDC_eco_LEVEL_MODE``,
 ``VIEW_SIGNOFF_eco_LEVEL``). Its targets stop until those databases and
-runs exist. The slice's ECO files were built from run E6. The top's
-were not built, because its ECO revision (run E7) had only a partial
-sign-off.
+runs exist. The files of this state were built with ``make views``
+from runs S12c (slice) and T25v (top) for the base revision and from
+runs E8s and E8v for the ECO revision. T25v and E8v are whole sign-off
+runs of T25's and E8's layouts that were stopped after their
+parasitics check, T25v by hand and E8v when the machine ran out of
+memory; the views take only their parasitics and their copy of the
+DEF, which the make target compares with the revision's
+``final.def``. The ECO revision's slice placements and arrivals are in
+its own ``lovcen_sfc_slices.txt``, within 0.5 ps of the base's.
 
 3 Slice placements and clocks
 =============================
@@ -113,23 +119,23 @@ Every slice is placed R0 on the top's grid. The placements and the
 arrival of the rising ``clk`` edge at each slice's ``clk`` pin are
 listed below in ps, early and late with the 5% derates of the functional
 constraints. They come from ``lovcen_sfc_slices.txt`` of
-``make views-base`` on the routed top of run T24, with its designed
-clock tree.
+``make views-base`` on the routed top of run T25, with its designed
+clock tree and the parasitics of its whole sign-off run (T25w).
 
 ========= ========= ========= ====== ============= ============= =============
 Instance  x (um)    y (um)    Orient SS            TT            FF
 ========= ========= ========= ====== ============= ============= =============
-u_slice0  0.000     63.720    R0     431.2, 490.3  334.5, 380.1  275.8, 313.3
+u_slice0  0.000     63.720    R0     431.2, 490.3  334.5, 380.1  275.8, 313.2
 u_slice1  146.256   63.720    R0     433.0, 491.3  331.6, 375.9  272.3, 308.4
 u_slice2  292.512   63.720    R0     444.9, 503.6  338.4, 382.3  277.4, 313.0
-u_slice3  0.000     270.540   R0     409.7, 470.6  321.8, 369.3  266.8, 306.0
-u_slice4  146.256   270.540   R0     422.0, 483.2  328.2, 375.4  271.4, 310.1
-u_slice5  292.512   270.540   R0     423.8, 483.3  328.5, 374.3  271.7, 309.4
-u_slice6  585.024   270.540   R0     422.2, 482.9  323.5, 369.7  265.3, 303.1
-u_slice7  731.280   270.540   R0     411.8, 472.7  318.5, 365.3  261.8, 300.4
+u_slice3  0.000     270.540   R0     413.5, 474.9  325.0, 372.9  269.6, 309.1
+u_slice4  146.256   270.540   R0     425.8, 487.5  331.4, 379.0  274.1, 313.2
+u_slice5  292.512   270.540   R0     427.6, 487.6  331.7, 377.9  274.5, 312.5
+u_slice6  585.024   270.540   R0     426.2, 487.3  326.8, 373.3  268.2, 306.2
+u_slice7  731.280   270.540   R0     415.8, 477.1  321.8, 369.0  264.7, 303.6
 ========= ========= ========= ====== ============= ============= =============
 
-The late arrivals at SS spread over 33.0 ps, from ``u_slice3`` to
+The late arrivals at SS spread over 28.7 ps, from ``u_slice3`` to
 ``u_slice2``. Because one slice master serves all eight placements, hold
 at a slice's ports depends on its own arrival, and the timing ECO judges
 each placement with it. The slice's own insertion delay from its ``clk``
@@ -154,12 +160,13 @@ M8, M9      1.800    6.25      top        Mesh, VDD and VSS alternating
 The block is fed only at its bumps. Each supply has bumps at a 50 um
 pitch, VDD from 12.5 um in x and y and VSS half a pitch up and to the
 right. A bump whose 16 um pad lies wholly on the die has a pin on each
-of the two M9 straps of its net under the pad. The routed top of run T24
+of the two M9 straps of its net under the pad. The routed top of run T25
 has 139 VDD bumps (278 M9 pins) and 125 VSS bumps (250 M9 pins), as its
 target check and the abstract agree. No bump pin lies over the notch. The
 static drop limit is shared out as 0.5% inside a slice and 1.4% in the
-top. The top measured 0.66% (4.6 mV) in run T24 with each slice at the
-18.6 mW of its own run, and the slice 0.35% in run S12.
+top. The top measured 0.66% (4.6 mV) in run T25 with each slice at the
+18.6 mW of its own run, its ECO revision 0.68% (4.7 mV) in run E8, and
+the slice 0.35% in run S12.
 
 5 Port timing
 =============
