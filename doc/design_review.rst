@@ -166,5 +166,10 @@ L7   medium   Crossing wires over an upper       Route them on M7 alone, each on
                                                  while the router runs              160 ps, all 166 with a crossing
                                                                                     on the next track over 200 ps;
                                                                                     fences kept to the end (X1)
-                                                                                    did not converge
+                                                                                    did not converge; routed
+                                                                                    inside the fences without
+                                                                                    timing (T26 to T28), 112 to
+                                                                                    154 far ends over 160 ps at
+                                                                                    detailed route, but the
+                                                                                    repair rounds did not close
 ==== ======== ================================== ================================== ==============================

@@ -22,12 +22,13 @@ The block is not signed off. The slice passes its whole sign-off in
 both revisions (runs S12c and E8s). The top of run T25 is clean in
 routing and LVS, meets hold, the drop, the clock slew and the port
 skews, and misses setup at SS by 5.8 ps on one path and the data
-transitions of its crossing wires; its DRC check did not finish. The
-top's ECO revision (run E8) meets setup and hold with 10 ps of
-uncertainty in a partial sign-off. The open items stand in the
-README's status section. The hand-off files and the arrivals,
-placements and drop below come from runs S12, T24 and E6, whose views
-were the last built; the change list comes from runs E8s and E8.
+transitions of its crossing wires; its DRC check has not finished
+(runs T25 and T25w). The top's ECO revision (run E8) meets setup and
+hold with 10 ps of uncertainty; its checks ran in two partial runs (E8
+and E8x), without DRC. The open items stand in the README's status
+section. The hand-off files, the arrivals and placements below come
+from the views of runs S12c, T25, E8s and E8; the drop from runs S12,
+T25 and E8, and the change list from runs E8s and E8.
 
 2 Hand-off files
 ================
@@ -275,13 +276,11 @@ lovcen_sfc 119,441      381       371       17        0.63%              4%
 
 The hand-off does not include the following:
 
-- A sign-off of the top. The base revision's top views were last built
-  from run T24, a layout that misses setup at SS by 11 ps on one path
-  and the 160 ps data slew on 212 pins. The top of run T25 (setup
-  -5.8 ps, 368 pins over 160 ps) has no views, because its whole
-  sign-off did not finish.
-- Views of the top's ECO revision, whose sign-off (run E8) was partial.
-  The slice's ECO revision signs off (runs E6 and E8s).
+- A sign-off of the top. The top of run T25 misses setup at SS by
+  5.8 ps on one path and the 160 ps data slew on 368 pins, and its DRC
+  check has not finished; the ECO revision (run E8) has no whole
+  sign-off run. The slice signs off in both revisions (runs S12c and
+  E8s).
 - Layouts or timing views of the memories beyond the kit's own. The
   memories' typical-only views make every timing figure an estimate.
 - A netlist with supply connections, a CDL netlist, power or

@@ -110,7 +110,44 @@ left open, and the slew repair ahead of setup are what a next round
 would start from, with the route of ``8_setup`` given room at slice 5's
 upper right corner.
 
-5 Not done
+5 Sign-off runs of this state (T25v, T25w, T25d, E8v, E8x, M8)
+===============================================================
+
+With T25's flow kept, the layouts of T25 and E8 were judged again, in
+a second work tree at commit 26ceccd with copies of their build
+folders, and their hand-off views were built from the runs' parasitics.
+
+- M8: the top's mutant check alone (``--only mutants``, four jobs):
+  25 of 30 caught, the same five survivors as before; 18 of 20 in
+  control logic.
+- T25v and E8v: whole runs of both tops side by side (six and five
+  jobs). E8v was killed by the kernel when the machine ran out of
+  memory (48 GB) after its bench check; T25v was stopped by hand
+  after its corners check, to give the machine to one run. Both had
+  written their parasitics, which the views read.
+- T25w: T25's whole run again, nine jobs (commit 26ceccd, work tree).
+  Every check but DRC reported; the slack, electrical and mutant
+  checks failed as listed in ``signoff/pending`` (setup -5.8 ps, 368
+  pins over 160 ps, 25 of 30 mutants), and all others passed. It was
+  killed by the kernel for memory in its DRC check, with 95 of the 957
+  windows done, while E8x ran beside it.
+- E8x: the ECO revision's checks but DRC (``--only``, four jobs,
+  ``--record``): 26 checks passed, among them frozen, equiv, rtl,
+  slack (setup +8.2 ps at SS, hold +4.2 ps at FF with 10 ps of
+  uncertainty), clocks, lvs, routing, gatesim, bench, coverage, power
+  (180.8 mW) and ir; electrical (1,601 pins over 120 ps at SS) and
+  mutants (25 of 30) failed as listed in ``signoff/pending``. Verdict
+  SIGNOFF PARTIAL, with DRC not run.
+- T25d: T25's DRC check alone (``--only drc``, eight jobs), started
+  after T25w was killed, with a script that stops it, not E8x, if the
+  machine's free memory falls under 2.5 GB.
+
+The DRC check cuts the die into 957 windows of the deck and took about
+100 s a window on this machine, so a whole run of the top takes some
+three hours with twelve jobs, most of it in DRC; two top runs side by
+side do not fit in its memory.
+
+6 Not done
 ==========
 
 - No routed top of T26 to T28 was signed off, and none has a GDS.

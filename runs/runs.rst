@@ -85,6 +85,11 @@ E8    lovcen_sfc ECO, sign-off, part. +8.2      0            +4.2    n/a        
 T26   lovcen_sfc routing              -19.9     -64.7        -9.9    n/a           0      n/a        n/a     before 9485636
 T27   lovcen_sfc repair rounds        -71.6     -247.8       +25.3   n/a           0      n/a        n/a     312ebdf
 T28   lovcen_sfc round at SS, stopped +15.3 GR  n/a          +24.5   n/a           6      n/a        n/a     9d2bc6f
+T25v  lovcen_sfc sign-off, stopped    -5.8      -5.8         +9.4    n/a           n/a    n/a        n/a     26ceccd
+T25w  lovcen_sfc sign-off, killed     -5.8      -5.8         +9.4    n/a           n/a    n/a        n/a     26ceccd
+T25d  lovcen_sfc sign-off, DRC only   n/a       n/a          n/a     n/a           n/a    n/a        n/a     26ceccd
+E8v   lovcen_sfc ECO, sign-off, kill. n/a       n/a          n/a     n/a           n/a    n/a        n/a     26ceccd
+E8x   lovcen_sfc ECO, sign-off, part. +8.2      0            +4.2    n/a           n/a    n/a        n/a     26ceccd
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -135,7 +140,11 @@ fences (records in 15_top_fences.rst): T26's figures are those of its
 detailed route on the router's extraction, T27's and T28's those at
 the end of their last round, on global routes (GR), with the router's
 markers; T28 is on the branch crossing-fences and was stopped when its
-round at SS left six shorts.
+round at SS left six shorts. T25v to E8x judge the layouts of T25 and E8
+again (record in 15_top_fences.rst, section 5); T25v and E8v were
+stopped after their parasitics check, T25w was killed for memory in
+its DRC check after every other check had reported, and E8x ran every
+check of the ECO revision but DRC.
 
 The testbench and mutant runs are listed below.
 
@@ -177,6 +186,8 @@ B10   bench, twelve runs, 96-entry panels   12 passed, 8,000 rows,    8202758
                                             2,834 cycles; edge run
                                             11,539 cycles
 M7    mutants, top draw                     25 of 30 all (83%),       8202758
+                                            18 of 20 control (90%)
+M8    mutants, top draw                     25 of 30 all (83%),       ac240a3
                                             18 of 20 control (90%)
 ===== ===================================== ========================= ==========
 
