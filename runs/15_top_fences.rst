@@ -126,11 +126,13 @@ folders, and their hand-off views were built from the runs' parasitics.
   after its corners check, to give the machine to one run. Both had
   written their parasitics, which the views read.
 - T25w: T25's whole run again, nine jobs (commit 26ceccd, work tree).
-  Every check but DRC reported; the slack, electrical and mutant
-  checks failed as listed in ``signoff/pending`` (setup -5.8 ps, 368
-  pins over 160 ps, 25 of 30 mutants), and all others passed. It was
-  killed by the kernel for memory in its DRC check, with 95 of the 957
-  windows done, while E8x ran beside it.
+  It was killed by the kernel for memory in its DRC check, with 92 of
+  the 957 windows done, while E8x ran beside it. Of the 20 checks that
+  reported, the slack, electrical and mutant checks failed as listed
+  in ``signoff/pending`` (setup -5.8 ps, 368 pins over 160 ps, 25 of
+  30 mutants) and the others passed; the drop, exceptions, clocks,
+  constrained, sdc and routing checks, which run T25 had passed on the
+  same layout, had not run yet.
 - E8x: the ECO revision's checks but DRC (``--only``, four jobs,
   ``--record``): 26 checks passed, among them frozen, equiv, rtl,
   slack (setup +8.2 ps at SS, hold +4.2 ps at FF with 10 ps of
@@ -141,6 +143,64 @@ folders, and their hand-off views were built from the runs' parasitics.
 - T25d: T25's DRC check alone (``--only drc``, eight jobs), started
   after T25w was killed, with a script that stops it, not E8x, if the
   machine's free memory falls under 2.5 GB.
+
+Excerpts of the runs' own output (status lines only):
+
+.. code-block:: text
+
+   T25w
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  crossings    7 of 7 items passed, 211 s
+   PASS  equiv        6 of 6 items passed, 296 s
+   PASS  bench        16 of 16 items passed, 309 s
+   PASS  placement    4 of 4 items passed, 397 s
+   PASS  coverage     5 of 5 items passed, 434 s
+   PASS  parasitics   3 of 3 items passed, 1353 s
+   PASS  grid         7 of 7 items passed, 1353 s
+   OPEN  electrical   7 of 13 items passed, 1356 s
+   OPEN  slack        35 of 36 items passed, 1380 s
+   PASS  corners      11 of 11 items passed, 1391 s
+   PASS  rtl          6 of 6 items passed, 1429 s
+   PASS  gatesim      24 of 24 items passed, 1494 s
+   OPEN  mutants      1 of 2 items passed, 1686 s
+   PASS  lvs          7 of 7 items passed, 2499 s
+   PASS  macros       7 of 7 items passed, 2887 s
+   PASS  power        4 of 4 items passed, 3193 s
+
+   E8x
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 165 s
+   PASS  design       14 of 14 items passed, 176 s
+   PASS  equiv        6 of 6 items passed, 466 s
+   PASS  placement    4 of 4 items passed, 609 s
+   PASS  frozen       6 of 6 items passed, 1088 s
+   PASS  crossings    7 of 7 items passed, 1634 s
+   PASS  grid         7 of 7 items passed, 1814 s
+   PASS  bench        16 of 16 items passed, 2454 s
+   PASS  power        4 of 4 items passed, 2457 s
+   PASS  rtl          6 of 6 items passed, 2489 s
+   PASS  macros       7 of 7 items passed, 2512 s
+   PASS  parasitics   3 of 3 items passed, 2875 s
+   OPEN  electrical   7 of 13 items passed, 2876 s
+   PASS  slack        36 of 36 items passed, 2887 s
+   PASS  corners      11 of 11 items passed, 2890 s
+   PASS  coverage     5 of 5 items passed, 3011 s
+   PASS  lvs          7 of 7 items passed, 3148 s
+   PASS  gatesim      24 of 24 items passed, 3319 s
+   PASS  ir           2 of 2 items passed, 3971 s
+   PASS  exceptions   3 of 3 items passed, 5431 s
+   PASS  clocks       16 of 16 items passed, 5432 s
+   PASS  constrained  19 of 19 items passed, 5432 s
+   PASS  sdc          23 of 23 items passed, 5437 s
+   PASS  routing      5 of 5 items passed, 5590 s
+   OPEN  mutants      1 of 2 items passed, 5648 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PARTIAL lovcen_sfc_eco (not signed off): 26 passed; open: mutants, electrical; not applicable: record; not run: antenna, drc, rebuilt, levels, faults
+
 
 The DRC check cuts the die into 957 windows of the deck and took about
 100 s a window on this machine, so a whole run of the top takes some

@@ -143,8 +143,9 @@ markers; T28 is on the branch crossing-fences and was stopped when its
 round at SS left six shorts. T25v to E8x judge the layouts of T25 and E8
 again (record in 15_top_fences.rst, section 5); T25v and E8v were
 stopped after their parasitics check, T25w was killed for memory in
-its DRC check after every other check had reported, and E8x ran every
-check of the ECO revision but DRC.
+its DRC check before its drop, exceptions, clocks, constrained, sdc
+and routing checks (which T25 had passed), and E8x ran every check of
+the ECO revision but DRC.
 
 The testbench and mutant runs are listed below.
 
