@@ -22,8 +22,8 @@ The block is not signed off. The slice passes its whole sign-off in
 both revisions (runs S12c and E8s). The top of run T25 is clean in
 routing and LVS, meets hold, the drop, the clock slew and the port
 skews, and misses setup at SS by 5.8 ps on one path and the data
-transitions of its crossing wires; its DRC check has not finished
-(runs T25 and T25w). The top's ECO revision (run E8) meets setup and
+transitions of its crossing wires; its DRC check passed when run
+alone (run T25d), after two whole runs had stopped in it. The top's ECO revision (run E8) meets setup and
 hold with 10 ps of uncertainty; its checks ran in two partial runs (E8
 and E8x), without DRC. The open items stand in the README's status
 section. The hand-off files, the arrivals and placements below come
@@ -277,9 +277,10 @@ lovcen_sfc 119,441      381       371       17        0.63%              4%
 The hand-off does not include the following:
 
 - A sign-off of the top. The top of run T25 misses setup at SS by
-  5.8 ps on one path and the 160 ps data slew on 368 pins, and its DRC
-  check has not finished; the ECO revision (run E8) has no whole
-  sign-off run. The slice signs off in both revisions (runs S12c and
+  5.8 ps on one path and the 160 ps data slew on 368 pins, and its
+  checks come from three runs (T25, T25w, T25d), none of them whole
+  to the end; the ECO revision (run E8) has no whole sign-off run and
+  no DRC run. The slice signs off in both revisions (runs S12c and
   E8s).
 - Layouts or timing views of the memories beyond the kit's own. The
   memories' typical-only views make every timing figure an estimate.

@@ -142,7 +142,10 @@ folders, and their hand-off views were built from the runs' parasitics.
   SIGNOFF PARTIAL, with DRC not run.
 - T25d: T25's DRC check alone (``--only drc``, eight jobs), started
   after T25w was killed, with a script that stops it, not E8x, if the
-  machine's free memory falls under 2.5 GB.
+  machine's free memory falls under 2.5 GB. It passed: 3 of 3 items,
+  on 957 of the die's 4,785 windows, in 6,996 s; 486,260 markers lie
+  in the 15 rules that stock blocks break too, which the check does
+  not judge.
 
 Excerpts of the runs' own output (status lines only):
 

@@ -87,7 +87,7 @@ T27   lovcen_sfc repair rounds        -71.6     -247.8       +25.3   n/a        
 T28   lovcen_sfc round at SS, stopped +15.3 GR  n/a          +24.5   n/a           6      n/a        n/a     9d2bc6f
 T25v  lovcen_sfc sign-off, stopped    -5.8      -5.8         +9.4    n/a           n/a    n/a        n/a     26ceccd
 T25w  lovcen_sfc sign-off, killed     -5.8      -5.8         +9.4    n/a           n/a    n/a        n/a     26ceccd
-T25d  lovcen_sfc sign-off, DRC only   n/a       n/a          n/a     n/a           n/a    n/a        n/a     26ceccd
+T25d  lovcen_sfc sign-off, DRC only   n/a       n/a          n/a     n/a           0      n/a        n/a     26ceccd
 E8v   lovcen_sfc ECO, sign-off, kill. n/a       n/a          n/a     n/a           n/a    n/a        n/a     26ceccd
 E8x   lovcen_sfc ECO, sign-off, part. +8.2      0            +4.2    n/a           n/a    n/a        n/a     26ceccd
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
