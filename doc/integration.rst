@@ -23,9 +23,10 @@ both revisions (runs S12c and E8s). The top of run T25 is clean in
 routing and LVS, meets hold, the drop, the clock slew and the port
 skews, and misses setup at SS by 5.8 ps on one path and the data
 transitions of its crossing wires; its DRC check passed when run
-alone (run T25d), after two whole runs had stopped in it. The top's ECO revision (run E8) meets setup and
-hold with 10 ps of uncertainty; its checks ran in two partial runs (E8
-and E8x), without DRC. The open items stand in the README's status
+alone (run T25d), after two whole runs had stopped in it. The top's
+ECO revision (run E8) meets setup and hold with 10 ps of uncertainty;
+its checks ran in partial runs (E8 and E8x, and E8d, in which DRC ran
+alone and passed). The open items stand in the README's status
 section. The hand-off files, the arrivals and placements below come
 from the views of runs S12c, T25, E8s and E8; the drop from runs S12,
 T25 and E8, and the change list from runs E8s and E8.

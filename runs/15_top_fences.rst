@@ -110,8 +110,8 @@ left open, and the slew repair ahead of setup are what a next round
 would start from, with the route of ``8_setup`` given room at slice 5's
 upper right corner.
 
-5 Sign-off runs of this state (T25v, T25w, T25d, E8v, E8x, M8)
-===============================================================
+5 Sign-off runs of this state (T25v, T25w, T25d, E8v, E8x, E8d, M8)
+====================================================================
 
 With T25's flow kept, the layouts of T25 and E8 were judged again, in
 a second work tree at commit 26ceccd with copies of their build
@@ -205,10 +205,27 @@ Excerpts of the runs' own output (status lines only):
    SIGNOFF PARTIAL lovcen_sfc_eco (not signed off): 26 passed; open: mutants, electrical; not applicable: record; not run: antenna, drc, rebuilt, levels, faults
 
 
+- E8d: the ECO revision's DRC check alone on E8's layout (``--only
+  drc``, twelve jobs, nothing else running), commit 26ceccd. It
+  passed: 3 of 3 items, on 957 of the die's 4,785 windows, in 4,224 s;
+  489,953 markers lie in the 15 rules that stock blocks break too,
+  which the check does not judge (T25d: 486,260).
+
+.. code-block:: text
+
+   E8d
+   PASS  drc          3 of 3 items passed, 4224 s
+   SIGNOFF PARTIAL lovcen_sfc_eco (not signed off): 1 passed; not run: lock, design, ...
+
+With E8x and E8d every check of the ECO revision has run on E8's
+layout: all pass but the electrical and mutant checks, which stand in
+``signoff/pending``.
+
 The DRC check cuts the die into 957 windows of the deck and took about
-100 s a window on this machine, so a whole run of the top takes some
-three hours with twelve jobs, most of it in DRC; two top runs side by
-side do not fit in its memory.
+55 s of one job a window on this machine (T25d: 6,996 s with eight
+jobs; E8d: 4,224 s with twelve), so a whole run of the top takes some
+two to three hours, most of it in DRC; two top runs side by side do
+not fit in its memory.
 
 6 Not done
 ==========

@@ -90,6 +90,7 @@ T25w  lovcen_sfc sign-off, killed     -5.8      -5.8         +9.4    n/a        
 T25d  lovcen_sfc sign-off, DRC only   n/a       n/a          n/a     n/a           0      n/a        n/a     26ceccd
 E8v   lovcen_sfc ECO, sign-off, kill. n/a       n/a          n/a     n/a           n/a    n/a        n/a     26ceccd
 E8x   lovcen_sfc ECO, sign-off, part. +8.2      0            +4.2    n/a           n/a    n/a        n/a     26ceccd
+E8d   lovcen_sfc ECO, DRC only        n/a       n/a          n/a     n/a           0      n/a        n/a     26ceccd
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -145,7 +146,8 @@ again (record in 15_top_fences.rst, section 5); T25v and E8v were
 stopped after their parasitics check, T25w was killed for memory in
 its DRC check before its drop, exceptions, clocks, constrained, sdc
 and routing checks (which T25 had passed), and E8x ran every check of
-the ECO revision but DRC.
+the ECO revision but DRC. E8d ran the ECO revision's DRC check alone on
+E8's layout.
 
 The testbench and mutant runs are listed below.
 
