@@ -22,8 +22,9 @@ The block is not signed off. The slice passes its whole sign-off in
 both revisions (runs S12c and E8s). The top of run T25 is clean in
 routing and LVS, meets hold, the drop, the clock slew and the port
 skews, and misses setup at SS by 5.8 ps on one path and the data
-transitions of its crossing wires; its DRC check passed when run
-alone (run T25d), after two whole runs had stopped in it. The top's
+transitions of its crossing wires; its whole sign-off, run alone
+(run T25x), passed 26 checks, DRC among them, with the slack,
+electrical and mutant checks open. The top's
 ECO revision (run E8) meets setup and hold with 10 ps of uncertainty;
 its checks ran in partial runs (E8 and E8x, and E8d, in which DRC ran
 alone and passed). The open items stand in the README's status

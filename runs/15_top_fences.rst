@@ -110,8 +110,8 @@ left open, and the slew repair ahead of setup are what a next round
 would start from, with the route of ``8_setup`` given room at slice 5's
 upper right corner.
 
-5 Sign-off runs of this state (T25v, T25w, T25d, E8v, E8x, E8d, M8)
-====================================================================
+5 Sign-off runs of this state (T25v to T25x, E8v to E8d, M8)
+============================================================
 
 With T25's flow kept, the layouts of T25 and E8 were judged again, in
 a second work tree at commit 26ceccd with copies of their build
@@ -220,6 +220,53 @@ Excerpts of the runs' own output (status lines only):
 With E8x and E8d every check of the ECO revision has run on E8's
 layout: all pass but the electrical and mutant checks, which stand in
 ``signoff/pending``.
+
+- T25x: T25's whole sign-off, alone on the machine (twelve jobs,
+  ``--record``), in the second work tree moved to commit ec92655,
+  whose flow, configurations and pending list are those of this state.
+  It ran to its end in 8,175 s, DRC included, with at least 14 GB of
+  the machine's memory free throughout: 26 checks passed, and the
+  slack, electrical and mutant checks are open, as listed in
+  ``signoff/pending`` (setup -5.8 ps at SS on one endpoint, 368 pins
+  over 160 ps at SS, 25 of 30 mutants). Hold +9.5 ps at FF, port skew
+  of clk 34.6 / 32.1 / 45.2 ps at SS / TT / FF, of hclk 79.6 ps at
+  SS, clock slew 36.0 ps at TT, drop 0.668% (4.68 mV), power
+  180.7 mW. Its figures are those of ``runs/signoff.csv`` for
+  ``lovcen_sfc``.
+
+.. code-block:: text
+
+   T25x
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  structure    7 of 7 items passed, 92 s
+   PASS  design       14 of 14 items passed, 95 s
+   PASS  equiv        6 of 6 items passed, 300 s
+   PASS  crossings    7 of 7 items passed, 306 s
+   PASS  bench        16 of 16 items passed, 308 s
+   PASS  placement    4 of 4 items passed, 386 s
+   PASS  coverage     5 of 5 items passed, 501 s
+   PASS  gatesim      24 of 24 items passed, 1305 s
+   PASS  rtl          6 of 6 items passed, 1360 s
+   PASS  grid         7 of 7 items passed, 1393 s
+   PASS  macros       7 of 7 items passed, 1450 s
+   OPEN  mutants      1 of 2 items passed, 1582 s
+   PASS  parasitics   3 of 3 items passed, 1624 s
+   OPEN  electrical   7 of 13 items passed, 1627 s
+   OPEN  slack        35 of 36 items passed, 1645 s
+   PASS  corners      11 of 11 items passed, 1655 s
+   PASS  power        4 of 4 items passed, 1759 s
+   PASS  lvs          7 of 7 items passed, 2833 s
+   PASS  ir           2 of 2 items passed, 4080 s
+   PASS  routing      5 of 5 items passed, 5900 s
+   PASS  exceptions   3 of 3 items passed, 6003 s
+   PASS  clocks       16 of 16 items passed, 6006 s
+   PASS  constrained  19 of 19 items passed, 6007 s
+   PASS  sdc          23 of 23 items passed, 6018 s
+   PASS  drc          3 of 3 items passed, 8175 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN lovcen_sfc (not signed off): 26 passed; open: mutants, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The DRC check cuts the die into 957 windows of the deck and took about
 55 s of one job a window on this machine (T25d: 6,996 s with eight

@@ -11,7 +11,7 @@ lovcen_sfc,bench_scatter_mean_cycles,61.7
 lovcen_sfc,bench_tile_latency_cycles,8
 lovcen_sfc,bench_window_end_ns,1997
 lovcen_sfc,bench_window_start_ns,951
-lovcen_sfc,cell_area_um2,15280.7
+lovcen_sfc,cell_area_um2,15257.2
 lovcen_sfc,core_area_um2,468428
 lovcen_sfc,die_area_um2,468428
 lovcen_sfc,excepted_endpoints,1492
@@ -19,11 +19,11 @@ lovcen_sfc,exceptions,16
 lovcen_sfc,hold_slack_ns,0.00945
 lovcen_sfc,max_delays_ns,1
 lovcen_sfc,period_ns,1
-lovcen_sfc,power_mw,180.756
+lovcen_sfc,power_mw,180.723
 lovcen_sfc,setup_slack_ns,-0.005833
 lovcen_sfc,synth_cells,42236
 lovcen_sfc,timed_endpoints,92729
-lovcen_sfc,wire_length_um,2.08658e+06
+lovcen_sfc,wire_length_um,2.08436e+06
 lovcen_sfc_eco,bench_compress_rows_per_kcycle,69.8
 lovcen_sfc_eco,bench_cwr_bytes_per_write,15.9
 lovcen_sfc_eco,bench_cwr_writes_per_kcycle,242.8
