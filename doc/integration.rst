@@ -26,8 +26,8 @@ transitions of its crossing wires; its whole sign-off, run alone
 (run T25x), passed 26 checks, DRC among them, with the slack,
 electrical and mutant checks open. The top's
 ECO revision (run E8) meets setup and hold with 10 ps of uncertainty;
-its checks ran in partial runs (E8 and E8x, and E8d, in which DRC ran
-alone and passed). The open items stand in the README's status
+its whole sign-off, run alone (run E8y), passed 28 checks, DRC
+among them, with the electrical and mutant checks open. The open items stand in the README's status
 section. The hand-off files, the arrivals and placements below come
 from the views of runs S12c, T25, E8s and E8; the drop from runs S12,
 T25 and E8, and the change list from runs E8s and E8.

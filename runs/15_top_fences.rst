@@ -110,7 +110,7 @@ left open, and the slew repair ahead of setup are what a next round
 would start from, with the route of ``8_setup`` given room at slice 5's
 upper right corner.
 
-5 Sign-off runs of this state (T25v to T25x, E8v to E8d, M8)
+5 Sign-off runs of this state (T25v to T25x, E8v to E8y, M8)
 ============================================================
 
 With T25's flow kept, the layouts of T25 and E8 were judged again, in
@@ -267,6 +267,48 @@ layout: all pass but the electrical and mutant checks, which stand in
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF OPEN lovcen_sfc (not signed off): 26 passed; open: mutants, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- E8y: the ECO revision's whole sign-off (eleven jobs, ``--record``),
+  started in the last minutes of a CI run and alone after it, in the second work
+  tree at commit 3514bbb. It ran to its end in 8,963 s, DRC
+  included: 28 checks passed; the electrical and mutant checks are
+  open as listed in ``signoff/pending``. Its figures are those of
+  ``runs/signoff.csv`` for ``lovcen_sfc_eco``.
+
+.. code-block:: text
+
+   E8y
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 111 s
+   PASS  structure    7 of 7 items passed, 183 s
+   PASS  design       14 of 14 items passed, 198 s
+   PASS  placement    4 of 4 items passed, 306 s
+   PASS  bench        16 of 16 items passed, 338 s
+   PASS  crossings    7 of 7 items passed, 355 s
+   PASS  equiv        6 of 6 items passed, 385 s
+   PASS  coverage     5 of 5 items passed, 522 s
+   PASS  frozen       6 of 6 items passed, 1090 s
+   PASS  grid         7 of 7 items passed, 1168 s
+   PASS  parasitics   3 of 3 items passed, 1648 s
+   OPEN  electrical   7 of 13 items passed, 1651 s
+   PASS  slack        36 of 36 items passed, 1673 s
+   PASS  macros       7 of 7 items passed, 1674 s
+   PASS  corners      11 of 11 items passed, 1698 s
+   PASS  gatesim      24 of 24 items passed, 1723 s
+   PASS  rtl          6 of 6 items passed, 1789 s
+   OPEN  mutants      1 of 2 items passed, 1836 s
+   PASS  lvs          7 of 7 items passed, 2911 s
+   PASS  power        4 of 4 items passed, 3298 s
+   PASS  exceptions   3 of 3 items passed, 4777 s
+   PASS  clocks       16 of 16 items passed, 4780 s
+   PASS  constrained  19 of 19 items passed, 4781 s
+   PASS  sdc          23 of 23 items passed, 4794 s
+   PASS  ir           2 of 2 items passed, 5112 s
+   PASS  routing      5 of 5 items passed, 6898 s
+   PASS  drc          3 of 3 items passed, 8963 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN lovcen_sfc_eco (not signed off): 28 passed; open: mutants, electrical; not applicable: antenna, rebuilt, faults, record
 
 The DRC check cuts the die into 957 windows of the deck and took about
 55 s of one job a window on this machine (T25d: 6,996 s with eight

@@ -92,6 +92,7 @@ E8v   lovcen_sfc ECO, sign-off, kill. n/a       n/a          n/a     n/a        
 E8x   lovcen_sfc ECO, sign-off, part. +8.2      0            +4.2    n/a           n/a    n/a        n/a     26ceccd
 E8d   lovcen_sfc ECO, DRC only        n/a       n/a          n/a     n/a           0      n/a        n/a     26ceccd
 T25x  lovcen_sfc sign-off, whole      -5.8      -5.8         +9.5    n/a           0      15,257     42,236  ec92655
+E8y   lovcen_sfc ECO, sign-off, whole +8.2      0            +4.2    n/a           0      n/a        n/a     3514bbb
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -149,6 +150,7 @@ its DRC check before its drop, exceptions, clocks, constrained, sdc
 and routing checks (which T25 had passed), and E8x ran every check of
 the ECO revision but DRC. E8d ran the ECO revision's DRC check alone on
 E8's layout. T25x is the whole sign-off of T25's layout, run
+alone to its end. E8y is the whole sign-off of E8's layout, run
 alone to its end.
 
 The testbench and mutant runs are listed below.
