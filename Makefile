@@ -144,7 +144,7 @@ own-checks: netlist-sims flat-timing check-targets-slice check-targets-top
 
 # Each of the project's own checks on its bad inputs, where it must fail.
 test-checks: test-check-floorplan test-equiv test-netlist-sims test-check-targets test-flat-timing \
-  test-memory-views
+  test-memory-views test-memory-derate
 
 signoff-slice: $(SLICE_FINAL_GDS) $(MEMORY_VIEWS)
 	$(SIGNOFF) signoff/sfc_slice.toml
@@ -157,4 +157,4 @@ signoff-top: $(TOP_FINAL_GDS) slice-abstract
 # ------------------------------------------------------------------
 .PHONY: ci
 
-ci: test $(SLICE_PLACED_DEF) equiv-slice-placed early check-floorplan
+ci: test check-memory-derate $(SLICE_PLACED_DEF) equiv-slice-placed early check-floorplan

@@ -145,11 +145,29 @@ if {$top_routed} {
 }
 
 # The slice's own constraints stay unread, because its ports are
-# inside the flat design. Its memories have a typical view only and
-# take the same 10% each way as in those constraints.
+# inside the flat design. Its memories take the same derates as in
+# those constraints.
+# -- memory derate, written by scripts/memory_derate.py; do not edit --
+# The memories have a typical view only. Their delays and timing
+# checks take the largest SS / TT and the smallest FF / TT ratio of
+# the kit's own cells below, over every entry of their cell_rise and
+# cell_fall tables in the RVT libraries, rounded outwards to the
+# hundredth: a register's clock to output and an output buffer, the
+# two stages of a memory's clock-to-output path.
+#   cells:   BUFx2_ASAP7_75t_R, DFFHQNx1_ASAP7_75t_R
+#   SS / TT: 1.242 to 1.600 over 196 entries
+#   FF / TT: 0.670 to 0.770 over 196 entries
+#   from:    asap7sc7p5t_INVBUF_RVT_SS_nldm_220122, asap7sc7p5t_INVBUF_RVT_TT_nldm_220122, asap7sc7p5t_INVBUF_RVT_FF_nldm_220122, asap7sc7p5t_SEQ_RVT_SS_nldm_220123, asap7sc7p5t_SEQ_RVT_TT_nldm_220123, asap7sc7p5t_SEQ_RVT_FF_nldm_220123
+# One value each way stands in every corner, so the slow ratio also
+# lengthens late paths at TT and FF and the fast ratio shortens early
+# paths at SS and TT, which only adds margin there. The setup and
+# hold times take the slow ratio both ways, the larger requirement.
 set memories [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x256 */fakeregfile_32x46}]
-set_timing_derate -early 0.90 -cell_delay $memories
-set_timing_derate -late 1.10 -cell_delay $memories
+set_timing_derate -late 1.60 -cell_delay $memories
+set_timing_derate -early 0.66 -cell_delay $memories
+set_timing_derate -late 1.60 -cell_check $memories
+set_timing_derate -early 1.60 -cell_check $memories
+# -- end of memory derate --
 
 # ------------------------------------------------------------------
 # Annotation
