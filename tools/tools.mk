@@ -58,3 +58,7 @@ SIM_NETLIST = $(SIM) -nospecify --timescale 1ns/1ps
 
 # usage: $(call simulate_netlist,TESTBENCH,FILES,PLUSARGS)
 simulate_netlist = $(SIM_NETLIST) --top $(1) $(2) $(3)
+
+# The RTL testbench with its probe of the descriptor queue built in
+# usage: $(call simulate_bench_probe,FILES,PLUSARGS)
+simulate_bench_probe = $(SIM) --timescale 1ns/1ps +define+SFC_TB_PROBE --top lovcen_sfc_tb $(1) $(2)
