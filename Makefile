@@ -106,7 +106,7 @@ SIGNOFF = signoff run -j $(THREADS)
 
 .PHONY: test bench-slice bench-top early early-slice early-top signoff signoff-slice signoff-top
 
-test: bench-slice bench-top
+test: bench-slice bench-top bench-probe
 
 bench-slice: $(MEMORY_VIEWS)
 	$(SIGNOFF) signoff/sfc_slice.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench/sfc_slice

@@ -36,6 +36,7 @@
     "rtl/top/sfc_cwr_concentrator.sv",
     "rtl/top/sfc_dispatcher.sv",
     "rtl/top/sfc_noc_if.sv",
+    "rtl/top/sfc_reset_handshake.sv",
     "rtl/top/sfc_reset_pipe.sv",
     "rtl/top/sfc_rr_arbiter.sv",
     "rtl/top/sfc_slice_link.sv"
@@ -88,8 +89,8 @@
       "+test=malformed",
       "+test=noc",
       "+test=credits",
-      "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=core_reset,core_reset_edge",
+      "+test=ahb_reset,ahb_reset_edge",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

@@ -90,18 +90,24 @@ reason = "the core reset is sampled on both edges by its two-stage synchronizer"
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_descriptor_fifo.write_gray*", "u_descriptor_fifo.read_gray*", "u_completion_fifo.write_gray*", "u_completion_fifo.read_gray*"]
-gated_by = ["u_reset_pipe.rst_out*", "u_ahb_status_sync.stage2*", "u_core_status_sync.stage2*"]
-reason   = "Gray pointers of the descriptor and completion queues, each half cleared by its own reset and the other one's synchronized status"
+gated_by = ["u_reset_pipe.rst_out*", "u_ahb_status_sync.stage2*", "u_core_status_sync.stage2*",
+            "u_core_handshake.hold*", "u_ahb_handshake.hold*"]
+reason   = "Gray pointers of the descriptor and completion queues, each half cleared by its own reset, held by its own side's reset handshake and cleared by the other side's synchronized status"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_regs.ahb_ready"]
-reason = "hresetn reaches the core only as this status flop of the AHB side"
+from   = ["u_ahb_handshake.status"]
+reason = "hresetn reaches the core only as this request flop of the AHB side's reset handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_dispatcher.orphans_running", "u_reset_pipe.rst_out*"]
-reason = "core reset and orphaned job status, read by the AHB side"
+from   = ["u_dispatcher.orphans_running", "u_core_handshake.status"]
+reason = "core reset request and orphaned job status, read by the AHB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ahb_ack", "core_ack"]
+reason = "acknowledges of the reset handshakes, each a register of the synchronized request of the other side"
 
 [[crossing]]
 scheme = "qualified"

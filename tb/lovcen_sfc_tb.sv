@@ -3,6 +3,9 @@
 // ------------------------------------------------------------------
 module lovcen_sfc_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import sfc_model_pkg::*;
   import sfc_tb_pkg::*;
   import sfc_tb_runs_pkg::*;
@@ -236,11 +239,36 @@ module lovcen_sfc_tb;
     forever #(clock_period / 2.0) clk = ~clk;
   end
 
-  // hclk starts out of phase, since the clocks are asynchronous
+  // hclk starts out of phase, since the clocks are asynchronous. A run
+  // may change its period, or place its next rising edge, which then
+  // comes after a longer low phase.
   initial begin
+    longint low_ps;
+    hclk_period_ps = hclk_given_ps();
     hclk = 1'b0;
     #0.37;
-    forever #1.25 hclk = ~hclk;
+    forever begin
+      low_ps = hclk_period_ps - hclk_period_ps / 2;
+      if (hclk_rise_ps != 0) begin
+        if (hclk_rise_ps - now_ps() < low_ps) begin
+          fail($sformatf("hclk rise placed at %0d ps, inside the low phase that starts at %0d ps",
+                         hclk_rise_ps, now_ps()));
+        end else begin
+          low_ps = hclk_rise_ps - now_ps();
+        end
+        hclk_rise_ps = 0;
+      end
+      #(low_ps / 1000.0);
+      hclk = 1'b1;
+      #((hclk_period_ps / 2) / 1000.0);
+      hclk = 1'b0;
+    end
+  end
+
+  longint clk_rise_ps = 0;
+
+  always @(posedge clk) begin
+    clk_rise_ps = now_ps();
   end
 
   always @(posedge clk) begin
@@ -405,6 +433,29 @@ module lovcen_sfc_tb;
     hwdata = 32'h0;
   endtask
 
+  // The next rising hclk edge goes phase_ps after a rising clk edge, and
+  // at least a period after the edge just passed.
+  task automatic place_hclk_rise(int phase_ps);
+    longint target;
+    target = clk_rise_ps + phase_ps;
+    while (target < now_ps() - longint'(DRIVE_DELAY * 1000.0) + hclk_period_ps) begin
+      target += clock_ps();
+    end
+    hclk_rise_ps = target;
+  endtask
+
+  task automatic reset_pulse(int low_edges, int phase_ps);
+    next_edge();
+    hresetn = 1'b0;
+    hsel    = 1'b0;
+    htrans  = 2'b00;
+    if (phase_ps >= 0) begin
+      place_hclk_rise(phase_ps);
+    end
+    repeat (low_edges) next_edge();
+    hresetn = 1'b1;
+  endtask
+
   // With a stall, a transfer to another slave goes first and holds hready
   // low while the converter's address phase waits.
   initial begin : ahb_master
@@ -435,7 +486,9 @@ module lovcen_sfc_tb;
       rdata   = '0;
       error   = 1'b0;
 
-      if (request.kind != AHB_TRANSFER) begin
+      if (request.kind == AHB_RESET_PULSE) begin
+        reset_pulse(request.low_edges, request.phase_ps);
+      end else if (request.kind != AHB_TRANSFER) begin
         reset_and_access(request.kind == AHB_RESET_WRITE);
       end else begin
         if (request.stall > 0) begin
@@ -486,6 +539,25 @@ module lovcen_sfc_tb;
       ahb_served++;
     end
   end
+
+  // ------------------------------------------------------------------
+  // Probe of the descriptor queue
+  // ------------------------------------------------------------------
+  // The testbench's only look inside the converter. It is built with the
+  // macro SFC_TB_PROBE alone, because sign-off refuses a testbench that
+  // reaches inside the design. A take is a clk edge with desc_pop high
+  // and a non-zero desc_level, at which the queue's read pointer moves.
+`ifdef SFC_TB_PROBE
+  initial begin
+    desc_probed = 1;
+  end
+
+  always @(posedge clk) begin
+    if (dut.desc_pop === 1'b1 && dut.desc_level != 3'd0) begin
+      desc_takes++;
+    end
+  end
+`endif
 
   // ------------------------------------------------------------------
   // Runs

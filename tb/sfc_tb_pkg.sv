@@ -3,6 +3,9 @@
 // ------------------------------------------------------------------
 package sfc_tb_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import sfc_model_pkg::*;
 
   // ------------------------------------------------------------------
@@ -90,6 +93,32 @@ package sfc_tb_pkg;
   bit   ahb_in_reset  = 1'b1;
   logic irq_level     = 1'b0;
 
+  // hclk period, and the time of its next rising edge where a run places
+  // it (0 for none)
+  localparam int HCLK_PERIOD_PS = 2500;
+
+  int     hclk_period_ps = HCLK_PERIOD_PS;
+  longint hclk_rise_ps   = 0;
+
+  function automatic int hclk_given_ps();
+    int value;
+    value = HCLK_PERIOD_PS;
+    void'($value$plusargs("hclk_ps=%d", value));
+    return value;
+  endfunction
+
+  // $realtime goes through a variable, because in one simulator it loses
+  // its fraction inside a larger expression.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic int clock_ps();
+    return int'(clock_period * 1000.0);
+  endfunction
+
   function automatic int reset_grace();
     return core_released ? RESET_GRACE : POWER_UP_GRACE;
   endfunction
@@ -141,7 +170,11 @@ package sfc_tb_pkg;
   localparam int AHB_TRANSFER    = 0;
   localparam int AHB_RESET_READ  = 1;
   localparam int AHB_RESET_WRITE = 2;
+  localparam int AHB_RESET_PULSE = 3;
 
+  // A pulse holds hresetn low at low_edges rising hclk edges. With
+  // phase_ps of 0 or more, the first of them is placed that long after a
+  // rising clk edge.
   typedef struct {
     int        kind;
     bit        write;
@@ -149,6 +182,8 @@ package sfc_tb_pkg;
     bit [31:0] wdata;
     bit [2:0]  size;
     int        stall;
+    int        low_edges;
+    int        phase_ps;
   } ahb_request_t;
 
   ahb_request_t ahb_requests [$];
@@ -156,6 +191,10 @@ package sfc_tb_pkg;
   bit           ahb_result_error [int];
   int           ahb_tickets = 0;
   int           ahb_served  = 0;
+
+  // Takes from the descriptor queue, counted only where the probe is built
+  bit desc_probed = 0;
+  int desc_takes  = 0;
 
   // ------------------------------------------------------------------
   // Jobs

@@ -3,8 +3,18 @@
 // ------------------------------------------------------------------
 package sfc_tb_runs_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import sfc_model_pkg::*;
   import sfc_tb_pkg::*;
+
+  // One-edge resets: cycles watched after a core reset, rounds of reads
+  // after an AHB reset, and the steps of the hclk phase
+  localparam int EDGE_WINDOW     = 600;
+  localparam int AHB_READ_ROUNDS = 4;
+  localparam int CORE_PHASE_STEP = 250;
+  localparam int AHB_PHASE_STEP  = 40;
 
   // The runs live in a class, so that the simulator compiles each task
   // once rather than copying it into every caller.
@@ -25,25 +35,41 @@ package sfc_tb_runs_pkg;
       repeat (count) @(cycle);
     endtask
 
-    task ahb_transfer(bit write, bit [31:0] address, bit [31:0] wdata, bit [2:0] size,
-                      output bit [31:0] rdata, output bit error, input int stall = 0,
-                      input int kind = AHB_TRANSFER);
+    // Requests are queued to the master, which serves them back to back.
+    function int ahb_post(int kind, bit write, bit [31:0] address, bit [31:0] wdata = 32'h0,
+                          bit [2:0] size = 3'd2, int stall = 0, int low_edges = 0, int phase_ps = -1);
       ahb_request_t request;
-      int ticket;
-      request.kind    = kind;
-      request.write   = write;
-      request.address = address;
-      request.wdata   = wdata;
-      request.size    = size;
-      request.stall   = stall;
-      ticket          = ahb_tickets;
-      ahb_tickets++;
+      request.kind      = kind;
+      request.write     = write;
+      request.address   = address;
+      request.wdata     = wdata;
+      request.size      = size;
+      request.stall     = stall;
+      request.low_edges = low_edges;
+      request.phase_ps  = phase_ps;
       ahb_requests.push_back(request);
+      ahb_tickets++;
+      return ahb_tickets - 1;
+    endfunction
+
+    task ahb_collect(int ticket, output bit [31:0] rdata, output bit error);
       wait (ahb_served > ticket);
       rdata = ahb_result_data[ticket];
       error = ahb_result_error[ticket];
       ahb_result_data.delete(ticket);
       ahb_result_error.delete(ticket);
+    endtask
+
+    task ahb_transfer(bit write, bit [31:0] address, bit [31:0] wdata, bit [2:0] size,
+                      output bit [31:0] rdata, output bit error, input int stall = 0,
+                      input int kind = AHB_TRANSFER);
+      ahb_collect(ahb_post(kind, write, address, wdata, size, stall), rdata, error);
+    endtask
+
+    task ahb_reset_pulse(int low_edges, int phase_ps = -1);
+      bit [31:0] unused;
+      bit error;
+      ahb_collect(ahb_post(AHB_RESET_PULSE, 1'b0, 32'h0, 32'h0, 3'd2, 0, low_edges, phase_ps), unused, error);
     endtask
 
     task reg_write_response(bit [31:0] address, bit [31:0] value, output bit error);
@@ -441,6 +467,27 @@ package sfc_tb_runs_pkg;
       reg_write(REG_IRQ_STATUS, 32'h7);
       reg_expect(REG_IRQ_STATUS, 32'h0);
       monitor_on = 1;
+    endtask
+
+    // Both resets low as at power-on, with hclk set to its new period
+    // while they are, for a run that follows another or starts over
+    task reset_both(int period_ps);
+      monitor_pause();
+      @(cycle);
+      #0.41;
+      core_reset_n = 1'b0;
+      core_reset_flush();
+      offer_in_reset(0);
+      defaults();
+      completions_expected = 0;
+      done_count_seen      = 0;
+      hclk_period_ps       = period_ps;
+      ahb_reset_pulse(5);
+    endtask
+
+    task power_on(int period_ps);
+      reset_both(period_ps);
+      start_up();
     endtask
 
     // ------------------------------------------------------------------
@@ -1708,7 +1755,6 @@ package sfc_tb_runs_pkg;
       tile_credit_delay_max[2] = 20;
       submit(csr_job(2, 2, 1, 20));
       wait_done(20000);
-      completed = done_count_seen;
 
       first   = csr_job(0, 2, 6, 20);
       second  = csr_job(2, 2, 4, 20);
@@ -1724,6 +1770,7 @@ package sfc_tb_runs_pkg;
 
       // long reset, between clock edges
       monitor_pause();
+      completed = done_count_seen;
       #0.41;
       core_reset_n = 1'b0;
       core_reset_flush();
@@ -1777,13 +1824,19 @@ package sfc_tb_runs_pkg;
         reg_expect(REG_STATUS, 32'h0, 32'hF13);
       end
 
-      // A doorbell that met the end of the resend runs, and its
-      // completion counts before the checks below.
+      // A doorbell that met the end of the resend runs. The monitor is
+      // paused, so its completion is taken and checked here, before the
+      // checks below count it.
       if (accepted) begin
+        bit taken;
         start = cycle;
         do begin
-          reg_read(REG_DONE_COUNT, status);
-        end while (status != completed + 1 && cycle - start < 20000);
+          wait_cycles(20);
+          take_completion(taken);
+        end while (!taken && cycle - start < 20000);
+        if (!taken) begin
+          fail($sformatf("job %0d, rung at the end of the resend, not reported after 20,000 cycles", early.number));
+        end
         completed++;
       end
       reg_expect(REG_CREDIT_DEPTH0 + 8, 6);
@@ -1986,6 +2039,240 @@ package sfc_tb_runs_pkg;
     endtask
 
     // ------------------------------------------------------------------
+    // Runs core_reset_edge and ahb_reset_edge: one-edge resets after
+    // finished jobs, over the phase of hclk
+    // ------------------------------------------------------------------
+    // Periods from +hclk_ps, else from the given range in steps of 100 ps,
+    // and one phase from +phase_ps, else -1 for a sweep
+    function void sweep_points(int period_low_ps, int period_high_ps, output int periods [$], output int phase_ps);
+      int value;
+      periods.delete();
+      if ($value$plusargs("hclk_ps=%d", value)) begin
+        periods.push_back(value);
+      end else begin
+        for (int period = period_low_ps; period <= period_high_ps; period += 100) begin
+          periods.push_back(period);
+        end
+      end
+      phase_ps = -1;
+      void'($value$plusargs("phase_ps=%d", phase_ps));
+    endfunction
+
+    // rst_n falls 400 ps after the clk edge that hclk follows by phase_ps,
+    // and rises 300 ps after the next edge. Software then waits for the
+    // resend and submits nothing, so the dispatcher must take the four
+    // resent depths alone, and the old job must not run again.
+    task core_reset_edge_case(int period_ps, int phase_ps);
+      tb_job job;
+      int noc_before [2];
+      int beats_before [4];
+      int writes_before;
+      int reads;
+      int beats;
+      int writes;
+      int first_read;
+      int start;
+      bit [31:0] value;
+      string where;
+
+      where = $sformatf("hclk %0d ps phase %0d ps", period_ps, phase_ps);
+      power_on(period_ps);
+      job = csr_job(0, 2, 1, 20);
+      submit(job);
+      wait_done(20000);
+      monitor_pause();
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_expect(REG_IRQ_STATUS, 32'h0);
+
+      foreach (noc_before[n]) begin
+        noc_before[n] = noc_requests[n];
+      end
+      foreach (beats_before[k]) begin
+        beats_before[k] = tile_beats[k];
+      end
+      writes_before = cwr_writes;
+      desc_takes    = 0;
+
+      // One-edge reset. Every engine offers a request through it, which a
+      // band of the old job would meet. No unasked NoC or write response
+      // is offered, because the ports still take responses at the first
+      // edges of the reset and none is outstanding to answer.
+      @(cycle);
+      hclk_rise_ps = now_ps() + 8 * clock_ps() + phase_ps;
+      repeat (8) @(cycle);
+      #0.4;
+      core_reset_n = 1'b0;
+      core_reset_flush();
+      for (int k = 0; k < 4; k++) begin
+        tile_request_in_reset[k] = 1;
+      end
+      start = cycle;
+      @(cycle);
+      #0.3;
+      core_reset_n = 1'b1;
+      repeat (REQUEST_EDGE + 1) @(cycle);
+      for (int k = 0; k < 4; k++) begin
+        tile_request_in_reset[k] = 0;
+      end
+
+      // nothing may follow
+      wait_core_ready(2000);
+      first_read = -1;
+      do begin
+        wait_cycles(10);
+        if (first_read < 0 && noc_requests[0] + noc_requests[1] != noc_before[0] + noc_before[1]) begin
+          first_read = cycle - start;
+        end
+      end while (cycle - start < EDGE_WINDOW);
+
+      reads = 0;
+      beats = 0;
+      foreach (noc_before[n]) begin
+        reads += noc_requests[n] - noc_before[n];
+      end
+      foreach (beats_before[k]) begin
+        beats += tile_beats[k] - beats_before[k];
+      end
+      writes = cwr_writes - writes_before;
+      if (reads != 0) begin
+        fail($sformatf("%s: %0d NoC reads within %0d cycles of the reset, the first %0d cycles after it",
+                       where, reads, EDGE_WINDOW, first_read));
+      end
+      if (beats != 0) begin
+        fail($sformatf("%s: %0d tile beats within %0d cycles of the reset", where, beats, EDGE_WINDOW));
+      end
+      if (writes != 0) begin
+        fail($sformatf("%s: %0d compressed writes within %0d cycles of the reset", where, writes, EDGE_WINDOW));
+      end
+      reg_read(REG_DONE_JOB, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("%s: DONE_JOB %h after the reset, a second completion", where, value));
+      end
+      reg_expect(REG_DONE_COUNT, done_count_seen);
+      reg_expect(REG_IRQ_STATUS, 32'h4);
+      reg_expect(REG_STATUS, 32'h0);
+      if (desc_probed && desc_takes != 4) begin
+        fail($sformatf("%s: the dispatcher took %0d entries from the descriptor queue, expected the 4 resent depths",
+                       where, desc_takes));
+      end
+      $display("INFO %s: %s takes, %0d reads, %0d beats, %0d writes after the reset", where,
+               desc_probed ? $sformatf("%0d", desc_takes) : "unprobed", reads, beats, writes);
+    endtask
+
+    task test_core_reset_edge();
+      int periods [$];
+      int given;
+      sweep_points(2800, 3000, periods, given);
+      foreach (periods[p]) begin
+        for (int phase = 0; phase < periods[p]; phase += CORE_PHASE_STEP) begin
+          core_reset_edge_case(periods[p], given >= 0 ? given : phase);
+          if (given >= 0) begin
+            break;
+          end
+        end
+      end
+    endtask
+
+    // After one to three jobs, whose completions software has taken,
+    // hresetn is low at one hclk edge, placed phase_ps after a clk edge.
+    // IRQ_STATUS, DONE_JOB and STATUS are then read back to back, in
+    // rounds, and must show an empty completion queue, with irq low.
+    task ahb_reset_edge_case(int period_ps, int phase_ps, int count);
+      bit [31:0] addresses [3] = '{REG_IRQ_STATUS, REG_DONE_JOB, REG_STATUS};
+      bit [31:0] expected [3]  = '{32'h0, 32'h0, 32'h8};
+      tb_job work [$];
+      int tickets [$];
+      bit [31:0] value;
+      bit error;
+      bit irq_seen;
+      bit wrong [3];
+      string where;
+      string reads;
+
+      where = $sformatf("hclk %0d ps phase %0d ps after %0d jobs", period_ps, phase_ps, count);
+      power_on(period_ps);
+      for (int k = 0; k < count; k++) begin
+        work.push_back(csr_job(k, 2, 1, 20));
+        submit(work[k]);
+      end
+      wait_done(20000);
+      monitor_pause();
+      reg_expect(REG_DONE_COUNT, count);
+      reg_expect(REG_DONE_JOB, 32'h0);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_expect(REG_IRQ_STATUS, 32'h0);
+      reg_expect(REG_STATUS, 32'h0);
+
+      // one-edge reset and the reads behind it
+      irq_seen = 0;
+      tickets.push_back(ahb_post(AHB_RESET_PULSE, 1'b0, 32'h0, 32'h0, 3'd2, 0, 1, phase_ps));
+      for (int round = 0; round < AHB_READ_ROUNDS; round++) begin
+        foreach (addresses[r]) begin
+          tickets.push_back(ahb_post(AHB_TRANSFER, 1'b0, addresses[r]));
+        end
+      end
+      while (ahb_served <= tickets[tickets.size() - 1]) begin
+        @(hcycle);
+        irq_seen |= irq_level !== 1'b0;
+      end
+      completions_expected = 0;
+      done_count_seen      = 0;
+
+      ahb_collect(tickets[0], value, error);
+      reads = "";
+      foreach (wrong[r]) begin
+        wrong[r] = 0;
+      end
+      for (int i = 1; i < tickets.size(); i++) begin
+        int r;
+        r = (i - 1) % 3;
+        ahb_collect(tickets[i], value, error);
+        reads = {reads, $sformatf(" %h", value)};
+        if (error) begin
+          fail($sformatf("%s: ERROR response to the read of %h in round %0d", where, addresses[r], (i - 1) / 3));
+        end
+        if (value !== expected[r] && !wrong[r]) begin
+          wrong[r] = 1;
+          fail($sformatf("%s: register %h reads %h in round %0d after the reset, expected %h",
+                         where, addresses[r], value, (i - 1) / 3, expected[r]));
+        end
+      end
+      $display("INFO %s: IRQ_STATUS, DONE_JOB and STATUS read%s", where, reads);
+
+      // still empty a while later, with the interrupts enabled
+      reg_write(REG_CTRL, 32'h3);
+      repeat (40) begin
+        @(hcycle);
+        irq_seen |= irq_level !== 1'b0;
+      end
+      if (irq_seen) begin
+        fail($sformatf("%s: irq high after the reset", where));
+      end
+      reg_expect(REG_IRQ_STATUS, 32'h0);
+      reg_expect(REG_DONE_JOB, 32'h0);
+      reg_expect(REG_DONE_COUNT, 32'h0);
+      reg_expect(REG_STATUS, 32'h8);
+      reg_write(REG_CTRL, 32'h0);
+    endtask
+
+    task test_ahb_reset_edge();
+      int periods [$];
+      int given;
+      int count;
+      sweep_points(HCLK_PERIOD_PS, HCLK_PERIOD_PS, periods, given);
+      count = 0;
+      foreach (periods[p]) begin
+        for (int phase = 0; phase < clock_ps(); phase += AHB_PHASE_STEP) begin
+          ahb_reset_edge_case(periods[p], given >= 0 ? given : phase, 1 + count % 3);
+          count++;
+          if (given >= 0) begin
+            break;
+          end
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------
     // Run workload: four ports in steady state
     // ------------------------------------------------------------------
     task test_workload();
@@ -2072,21 +2359,39 @@ package sfc_tb_runs_pkg;
     // ------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------
-    task run(string name);
+    // +test may list several runs, separated by commas. Each one after the
+    // first starts again from both resets.
+    task run(string names);
+      int first;
+      first = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          if (first > 0) begin
+            reset_both(hclk_given_ps());
+          end
+          run_one(names.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    endtask
+
+    task run_one(string name);
       case (name)
-        "csr":        test_csr();
-        "expand":     test_expand();
-        "edge":       test_edge();
-        "blocked":    test_blocked();
-        "transposed": test_transposed();
-        "compress":   test_compress();
-        "malformed":  test_malformed();
-        "noc":        test_noc();
-        "credits":    test_credits();
-        "core_reset": test_core_reset();
-        "ahb_reset":  test_ahb_reset();
-        "workload":   test_workload();
-        default:      fail($sformatf("no run named %s", name));
+        "csr":             test_csr();
+        "expand":          test_expand();
+        "edge":            test_edge();
+        "blocked":         test_blocked();
+        "transposed":      test_transposed();
+        "compress":        test_compress();
+        "malformed":       test_malformed();
+        "noc":             test_noc();
+        "credits":         test_credits();
+        "core_reset":      test_core_reset();
+        "ahb_reset":       test_ahb_reset();
+        "workload":        test_workload();
+        "core_reset_edge": test_core_reset_edge();
+        "ahb_reset_edge":  test_ahb_reset_edge();
+        default:           fail($sformatf("no run named %s", name));
       endcase
     endtask
 

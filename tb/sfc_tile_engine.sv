@@ -45,6 +45,8 @@ module sfc_tile_engine (
     logic [511:0] mask;
     int pair;
 
+    tile_beats[k]++;
+
     // An optional job that never started was dropped from the descriptor
     // queue by an AHB reset, so its bands are skipped.
     if (beat == 0) begin
@@ -103,7 +105,6 @@ module sfc_tile_engine (
     end
 
     job.beats_received++;
-    tile_beats[k]++;
     beat_log.push_back(cycle);
     beat++;
     if (beat == BAND_BEATS) begin

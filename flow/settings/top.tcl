@@ -24,6 +24,7 @@ set notch_row_margin        1.080   ;# rows above the notch that end at its left
 set hub_units {
   u_noc0 u_noc1 u_cwr u_dispatcher u_descriptor_fifo u_completion_fifo
   u_reset_sync u_reset_pipe u_core_status_sync u_ahb_status_sync
+  u_core_handshake u_ahb_handshake
 }
 set region_passes              64
 set region_fanout_limit        64

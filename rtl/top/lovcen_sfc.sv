@@ -129,16 +129,40 @@ module lovcen_sfc
   // ----------------------------------------------------------------
   // Reset status across the clocks
   // ----------------------------------------------------------------
+  // Each reset runs a four-phase handshake with the other clock (see
+  // sfc_reset_handshake). The side in reset holds its halves of both
+  // queues empty (core_hold, ahb_hold) and keeps its status asserted
+  // towards the other side until that side, having cleared the halves
+  // and pointers that face it, acknowledges. An acknowledge is a
+  // register of the synchronized status, taken at the edge at which
+  // that status clears the pointers, and is cleared by its own side's
+  // reset, which only delays the other side.
   logic ahb_rst;
+  logic ahb_hold;
   logic ahb_ready;
   logic ahb_ready_core;
   logic ahb_in_reset;
+  logic ahb_ack;
+  logic core_hold;
+  logic core_status;
   logic core_in_reset;
+  logic core_ack;
   logic orphans_running;
   logic orphans_running_ahb;
 
   assign ahb_rst      = !hresetn;
   assign ahb_in_reset = !ahb_ready_core;
+
+  // AHB side: ahb_ready is low while the AHB reset is requested.
+  sfc_reset_handshake #(
+    .ACTIVE_LOW (1'b1)
+  ) u_ahb_handshake (
+    .clk       (hclk),
+    .rst       (ahb_rst),
+    .ack_async (ahb_ack),
+    .hold      (ahb_hold),
+    .status    (ahb_ready)
+  );
 
   sfc_sync #(
     .WIDTH (1)
@@ -149,6 +173,25 @@ module lovcen_sfc
     .q   (ahb_ready_core)
   );
 
+  always_ff @(posedge clk) begin
+    if (rst_copy[RST_AHB_STATUS]) begin
+      ahb_ack <= 1'b0;
+    end else begin
+      ahb_ack <= ahb_in_reset;
+    end
+  end
+
+  // Core side: core_status is high while the core reset is requested.
+  sfc_reset_handshake #(
+    .ACTIVE_LOW (1'b0)
+  ) u_core_handshake (
+    .clk       (clk),
+    .rst       (rst_copy[RST_CORE_STATUS]),
+    .ack_async (core_ack),
+    .hold      (core_hold),
+    .status    (core_status)
+  );
+
   // Not reset, so that an AHB reset alone is never taken for the core
   // leaving reset, which would set IRQ_STATUS bit 2 and resend depths.
   sfc_sync #(
@@ -156,9 +199,17 @@ module lovcen_sfc
   ) u_core_status_sync (
     .clk (hclk),
     .rst (1'b0),
-    .d   ({orphans_running, rst_copy[RST_CORE_STATUS]}),
+    .d   ({orphans_running, core_status}),
     .q   ({orphans_running_ahb, core_in_reset})
   );
+
+  always_ff @(posedge hclk) begin
+    if (ahb_rst) begin
+      core_ack <= 1'b0;
+    end else begin
+      core_ack <= core_in_reset;
+    end
+  end
 
   // ----------------------------------------------------------------
   // AHB-Lite registers and the two queues
@@ -190,7 +241,7 @@ module lovcen_sfc
     .hresp            (hresp),
     .hrdata           (hrdata),
     .irq              (irq),
-    .ahb_ready        (ahb_ready),
+    .ahb_hold         (ahb_hold),
     .core_in_reset    (core_in_reset),
     .orphans_running  (orphans_running_ahb),
     .desc_push        (desc_push),
@@ -206,13 +257,13 @@ module lovcen_sfc
   ) u_descriptor_fifo (
     .scan_en         (scan_en),
     .write_clk       (hclk),
-    .write_rst       (ahb_rst),
+    .write_rst       (ahb_rst || ahb_hold),
     .write_other_rst (core_in_reset),
     .push            (desc_push),
     .push_data       (desc_push_entry),
     .write_used      (desc_used),
     .read_clk        (clk),
-    .read_rst        (rst_copy[RST_DESCRIPTOR]),
+    .read_rst        (rst_copy[RST_DESCRIPTOR] || core_hold),
     .read_other_rst  (ahb_in_reset),
     .pop             (desc_pop),
     .read_level      (desc_level),
@@ -224,13 +275,13 @@ module lovcen_sfc
   ) u_completion_fifo (
     .scan_en         (scan_en),
     .write_clk       (clk),
-    .write_rst       (rst_copy[RST_COMPLETION]),
+    .write_rst       (rst_copy[RST_COMPLETION] || core_hold),
     .write_other_rst (ahb_in_reset),
     .push            (completion_push),
     .push_data       (completion_push_entry),
     .write_used      (completion_used),
     .read_clk        (hclk),
-    .read_rst        (ahb_rst),
+    .read_rst        (ahb_rst || ahb_hold),
     .read_other_rst  (core_in_reset),
     .pop             (completion_pop),
     .read_level      (completion_level),

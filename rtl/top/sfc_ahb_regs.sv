@@ -19,7 +19,7 @@ module sfc_ahb_regs
   output logic [31:0] hrdata,
   output logic        irq,
 
-  output logic        ahb_ready,
+  input  logic        ahb_hold,
   input  logic        core_in_reset,
   input  logic        orphans_running,
 
@@ -64,15 +64,6 @@ module sfc_ahb_regs
   logic ahb_rst;
 
   assign ahb_rst = !hresetn;
-
-  // source of the AHB reset status seen by the core
-  always_ff @(posedge hclk) begin
-    if (ahb_rst) begin
-      ahb_ready <= 1'b0;
-    end else begin
-      ahb_ready <= 1'b1;
-    end
-  end
 
   // ----------------------------------------------------------------
   // Registers
@@ -129,7 +120,7 @@ module sfc_ahb_regs
   assign address_mapped   = haddr[11:7] == '0 && address_index <= REG_DONE_SCATTER && address_index != 5'd15;
   assign address_doorbell = hwrite && address_index == REG_DOORBELL;
   assign address_depth    = hwrite && address_index[4:2] == REG_CREDIT_DEPTH0[4:2];
-  assign resend_active    = core_in_reset || resend != '0;
+  assign resend_active    = core_in_reset || ahb_hold || resend != '0;
 
   // A staging register written in the data phase now in progress is
   // checked at its new value, and so is the queue.
@@ -272,7 +263,7 @@ module sfc_ahb_regs
     end
   end
 
-  assign resend_push = !core_in_reset && resend != '0 && !doorbell && !depth_wait && desc_used != 3'd4;
+  assign resend_push = !core_in_reset && !ahb_hold && resend != '0 && !doorbell && !depth_wait && desc_used != 3'd4;
   assign depth_push  = depth_taken && !resend_active;
 
   always_ff @(posedge hclk) begin
