@@ -2287,6 +2287,25 @@ package sfc_tb_runs_pkg;
       longint scatter_total;
       int scatter_max;
       real rows_per_kcycle;
+      int transposed;
+      int blocked;
+      int density;
+      int depth;
+
+      // Other job kinds and depths, for the rates in the specification
+      transposed = 0;
+      blocked    = 0;
+      density    = 20;
+      depth      = 0;
+      void'($value$plusargs("transposed=%d", transposed));
+      void'($value$plusargs("blocked=%d", blocked));
+      void'($value$plusargs("density=%d", density));
+      void'($value$plusargs("depth=%d", depth));
+      if (depth > 0) begin
+        for (int k = 0; k < 4; k++) begin
+          tile_depth[k] = depth;
+        end
+      end
 
       start_up();
       bands = 24;
@@ -2302,7 +2321,11 @@ package sfc_tb_runs_pkg;
 
       // four ports, two jobs a NoC port, finishing a few bands apart
       for (int k = 0; k < 4; k++) begin
-        load[k] = csr_job(k, 2, bands + 2 * k, 20);
+        if (blocked) begin
+          load[k] = bsr_job(k, 2, bands + 2 * k, density, transposed);
+        end else begin
+          load[k] = csr_job(k, 2, bands + 2 * k, density, transposed);
+        end
       end
       for (int k = 0; k < 4; k++) begin
         submit(load[k]);
