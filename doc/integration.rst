@@ -225,8 +225,12 @@ return each port's responses in request order.
 
 After ``rst_n`` rises, the slices and the top's units leave reset
 together and run from the eighth ``clk`` edge on, and a tile port takes
-its first request at the ninth. Software must write the four credit depths after an AHB reset
-before it rings the doorbell. The edge-by-edge release order is given in
+its first request at the ninth. Each reset crosses to the other clock in
+a handshake, and the two queues between the clocks leave reset only
+when the other side has acknowledged it, so a reset of any length is
+safe at any ``hclk`` frequency up to 400 MHz. Software must write the
+four credit depths after an AHB reset before it rings the doorbell, and
+waits for STATUS bits 2 and 3 to clear after either reset. The edge-by-edge release order is given in
 the specification, section Resets, and what each port shows in and
 after a reset in the interface document, section Resets.
 

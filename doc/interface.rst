@@ -80,6 +80,8 @@ irq            out 1     Interrupt, level, active high
 Every OKAY transfer completes with no wait state, except a write to a
 CREDIT_DEPTHn register, which takes one because its response depends on
 the written value. An ERROR response takes the usual two cycles. A
+refused CREDIT_DEPTHn write takes its wait state and then the two ERROR
+cycles. A
 transfer with ``hsize`` other than word, or to an offset that the
 register map does not list, gets an ERROR response and has no effect. A
 write to a read-only register gets an OKAY response and has no effect,
@@ -103,8 +105,9 @@ noc0_rsp_data     in  512   Read data, byte 0 in bits 7:0
 noc0_rsp_err      in  1     Error response, data is not used
 ================= === ===== ==========================================
 
-The router must return a port's responses in request order. The converter
-holds ``noc0_rsp_ready`` low while the slice that the head response
+A request's valid stays high, with its payload unchanged, until
+accepted. The router must return a port's responses in request order.
+The converter holds ``noc0_rsp_ready`` low while the slice that the head response
 belongs to is still taking its previous beat, so responses may arrive
 back to back at any latency. Each port keeps up to 128 requests
 outstanding. Full throughput needs a round trip of 100 cycles or less.
@@ -144,6 +147,8 @@ cwr_rsp_valid     in  1     Write response, one for each write, in order
 cwr_rsp_err       in  1     Write failed
 ================= === ===== ==========================================
 
+A write's valid stays high, with its payload unchanged, until accepted.
+
 3 Registers
 ===========
 
@@ -156,11 +161,12 @@ Offset Name            Type Fields
 ====== =============== ==== ===================================================
 0x000  ID              RO   0x5FC0_0100
 0x004  CTRL            RW   bit 0 interrupt on job done, bit 1 interrupt on error
-0x008  STATUS          RO   bit 0 a job is queued or running, bit 1 descriptor
-                            queue full, bit 2 core in reset, bit 3 credit depths
-                            not yet written or resend pending, bit 4 jobs from
+0x008  STATUS          RO   bit 0 bits 11:8 not zero, bit 1 descriptor queue
+                            full, bit 2 core in reset, bit 3 credit depths not
+                            yet written or resend pending, bit 4 jobs from
                             before an AHB reset still running, bits 11:8 jobs
-                            in flight, saturated at 15
+                            accepted whose completion has not yet entered the
+                            completion queue, saturated at 15
 0x00C  IRQ_STATUS      W1C  bit 0 job done, bit 1 job error, bit 2 core reset
                             seen
 0x010  JOB_OP          RW   bits 1:0 operation, bit 2 transposed, bits 5:4 tile
@@ -217,8 +223,9 @@ because the job is copied into the queue.
 After every AHB reset, software writes all four CREDIT_DEPTHn registers
 before the first job, and STATUS bit 3 stays set until it has. A write
 to a CREDIT_DEPTHn register sends a configuration entry through the same
-queue. When the queue is full, or the value is zero, the write gets an
-ERROR response and the register keeps its old value. The dispatcher
+queue. When the queue is full, or bits 7:0 of the written value are
+zero, the write gets an ERROR response and the register keeps its old
+value. The dispatcher
 takes a configuration entry in queue order, after every job queued
 before it has started. The new depth then takes effect at the start of
 the port's next band, and the credit count moves by the difference
@@ -237,7 +244,8 @@ jobs finish is free, and software tells them apart by the identifier.
 
 At most four jobs are started and not complete. A fifth job waits in the
 descriptor queue, and the jobs behind it wait too, until one of the four
-completes. A finished job that waits for room in the completion queue
+completes. The dispatcher holds one job taken from the descriptor queue
+besides the queue's four entries. A finished job that waits for room in the completion queue
 keeps its place among the four.
 
 4.3 Completion
@@ -302,7 +310,7 @@ Value entry 16n is the first element of block n.
 An entry is dropped and counted when its column is outside the strip or
 not above the highest in-strip column that its row has had so far. A
 block is dropped and counted when its column is outside the strip, not a
-multiple of four or not above the highest in-strip block column of its
+multiple of four or not above the highest block column written in its
 block row so far. The job still delivers every panel, and DONE_JOB bit
 11 is set. A slice counts up to 65,535 malformed entries a strip.
 
@@ -337,7 +345,8 @@ band by band, pair after pair. Each ``tileK_req`` handshake asks for the
 next band. A band is 64 beats, and beat 4r + t holds row r of tile t,
 with strip 2j in bits 255:0 and strip 2j+1 in bits 511:256. Element c of
 a tile row is in bits 16c+15:16c of its half. A transposed job sends
-column r of tile t in beat 4r + t. When a job has an odd number of
+column r of tile t in beat 4r + t, element c of the column, row c of
+the tile, in bits 16c+15:16c of its half. When a job has an odd number of
 strips, the high half of every band of the last strip pair is zero.
 ``tileK_last`` marks beat 63, and ``tileK_tag`` carries the job
 identifier and the band's number on this port within the job, counting
@@ -347,9 +356,13 @@ from zero and wrapping at 4,096.
 -----------------------
 
 The port holds a credit count that starts at CREDIT_DEPTHk, spends one
-credit for each beat and gains one for each ``tileK_credit`` pulse, and
-never passes CREDIT_DEPTHk. No beat is sent at zero credits. Requests may
-be made ahead of the engine's need, and up to four are held. With the
+credit for each beat and gains one credit for each cycle in which
+``tileK_credit`` is high, and never passes CREDIT_DEPTHk. No beat is
+sent at zero credits. Requests may be made ahead of the engine's need,
+and up to four are held. A held request is released at the send strobe
+of its band's last beat, about six cycles before that beat leaves the
+port, and ``tileK_req_ready`` is high, from the next cycle, whenever
+fewer than four are held. With the
 band converted and credits available, the first beat of a band leaves
 the port at most 14 cycles after the request handshake.
 
@@ -398,18 +411,25 @@ cwr_rsp_valid     Ignored              Taken when high at edge 8 or later,
 ================= ==================== =======================================
 
 The AHB side sees the core enter reset, and sets STATUS bit 2, at the
-second ``hclk`` rising edge after ``clk`` edge 3, or the third where its
-synchronizer resolves late. A doorbell accepted before then may be
-dropped or run, and that order is free. After ``rst_n`` rises, STATUS
-bit 2 clears at the second ``hclk`` rising edge after ``clk`` edge 7, or
-the third. The AHB side then sends every CREDIT_DEPTHn again as a
+second ``hclk`` rising edge after ``clk`` edge 4, or the third where its
+synchronizer resolves late. A doorbell accepted after ``rst_n`` falls
+and before then may be dropped or run. Every job accepted before
+``rst_n`` falls is dropped. At the next ``hclk`` edge the AHB side
+acknowledges the reset. The core's halves of both queues stay empty
+until ``clk`` edge 8 after ``rst_n`` rises or the third ``clk`` edge
+after the acknowledge, the fourth where its synchronizer resolves late,
+whichever comes later. A core reset that comes before the AHB side has
+seen the end of the one before it is acknowledged only after that.
+STATUS bit 2 clears at the second ``hclk`` rising edge after the
+core's halves leave reset, or the third. The AHB side then sends every CREDIT_DEPTHn again as a
 configuration entry, ahead of any software write, port 0 first and one
 at each following ``hclk`` edge that is not the wait state of a
 CREDIT_DEPTHn write. STATUS bit 3 stays set until the last of them has
 been sent, and until all four depths have been written since the last
 AHB reset. A DOORBELL write gets an ERROR response while STATUS bit 2 or
 bit 3 is set. A CREDIT_DEPTHn write during the core reset or the resend
-updates the register and is carried by the resend.
+updates the register and is carried by the resend. These counts hold at
+any ``hclk`` frequency up to 400 MHz.
 
 7.2 AHB reset
 -------------
@@ -419,12 +439,25 @@ value at the first ``hclk`` edge at which ``hresetn`` is low, and empties
 both queues. The core's copies of the credit depths are kept until
 software writes CREDIT_DEPTHn again, so that a running port never sees
 its depth change. The NoC, tile and write ports keep running. Jobs
-running or queued in the core finish and deliver their data, but their
-completions are not reported (STATUS bit 4). The core takes no job or
-configuration entry from the time it sees the AHB reset, two ``clk``
-edges after the first ``hclk`` edge of it (three where its synchronizer
-resolves late), until two or three ``clk`` edges after the first
-``hclk`` edge at which ``hresetn`` is high.
+that the dispatcher has taken, the one that it holds included, finish
+and deliver their data, but their completions are not reported (STATUS
+bit 4). Jobs still in the descriptor queue are dropped. The core takes
+no job or configuration entry from the time it sees the AHB reset, two
+``clk`` edges after the first ``hclk`` edge of it (three where its
+synchronizer resolves late). At the next ``clk`` edge the core acknowledges the
+reset. The AHB side's halves of both queues stay empty, and STATUS bit
+3 stays set, until the first ``hclk`` edge at which ``hresetn`` is high
+and the acknowledge has passed its synchronizer, which is the third
+``hclk`` edge after the acknowledge or the fourth. At 400 MHz a reset
+low at one ``hclk`` edge thus ends for the queues at the third to fifth
+``hclk`` edge after that edge. The core takes entries again two or
+three ``clk`` edges later. A CREDIT_DEPTHn write while the AHB side's
+halves are held updates the register and is sent when the hold ends.
+
+A job runs as an orphan when the dispatcher has taken it before the
+core sees the reset, and is dropped otherwise. A job whose DOORBELL
+write completed at the last ``hclk`` edge before the first edge of the
+reset may be either, even with the dispatcher free.
 
 A transfer in the first ``hclk`` cycle after ``hresetn`` rises is
 accepted, and a DOORBELL there gets an ERROR response because the credit

@@ -45,9 +45,12 @@ entries. It is a parameter of ``sfc_slice`` with no override at the
 top. It was planned at 32 and is set to 24, the lower end of the range,
 because every testbench run passes at 24 and the workload still moves
 8,000 rows per 1,000 cycles (run B7). Below 32 the window's peak rate
-halves, since a word loads only while 8 or fewer entries remain, but
-the fill path brings at most 4 entries a cycle, so the workload does
-not see it.
+halves, since a word loads only while 8 or fewer entries remain. The
+fill path brings at most 4 entries a cycle, so the untransposed
+workload does not see it. A transposed panel is scattered in one burst
+after the previous panel has been sent, where the peak rate counts, so
+transposed jobs move 4,490 tile rows per 1,000 cycles at 24 entries
+against 4,840 at 32 (section 3.6).
 
 The estimates of 27,000 cells a slice and 16,000 at the top, about
 232,000 in all, are replaced by the planned sizes below, which follow
@@ -132,7 +135,22 @@ scan_out           out 3     Scan chain outputs
 A strip assignment (``strip_cmd_t`` of ``sfc_pkg``, 149 bits) arrives as
 five words in consecutive cycles, with ``cmd_valid`` high on each. Word w
 carries bits 32w+31:32w of the assignment, and bits 31:21 of word 4 are
-zero. Two assignments are at least one cycle apart, also when they go to
+zero. Its fields are listed below.
+
+=========== ======= ===================================================
+Field       Bits    Content
+=========== ======= ===================================================
+op          148:147 Operation code, as in JOB_OP
+transpose   146     Transposed expansion
+strip       145:136 Strip number within the job
+bands       135:124 Bands of the strip
+rowptr_addr 123:98  Beat address of the strip's row pointers
+index_addr  97:72   Beat address of the strip's column indices
+value_addr  71:46   Beat address of the strip's values
+dense_addr  45:20   Beat address of the strip's first dense row, compress
+dense_pitch 19:0    Dense pitch in beats, compress
+=========== ======= ===================================================
+ Two assignments are at least one cycle apart, also when they go to
 different slices.
 
 The slice may push a read request while it holds a request credit. It
@@ -264,7 +282,7 @@ saturates at 0xFFFF.
 Blocked-sparse strips take one block a cycle from the index window and
 one value word a cycle from the value bank. A block is written when its
 column lies in the strip, is a multiple of four and is above the highest
-block column of its block row so far.
+block column written in its block row so far.
 
 Every pair-row, every consumed block and every empty block row gives
 one scatter beat (``scatter_beat_t`` of ``sfc_pkg``). A beat that writes
@@ -291,7 +309,8 @@ k = 2r + u at address 16u + r. Scatter writes a pair-row only when the
 queue has room for it. The first write of a pair-row is full, with
 zeros in every element that no lane carries, and later writes go
 through the write mask. When a pair-row ends, the slice adds two to
-``pnl_add``. Read and unskew frees a pair-row once both its tile rows
+``pnl_add``, which may carry several pair-rows or block rows in one
+cycle. Read and unskew frees a pair-row once both its tile rows
 have been sent, so the next panel's pair-row can be written as soon as
 the current one has been read.
 
@@ -302,8 +321,23 @@ absent blocks read as zero.
 
 Transposed expansion writes the whole panel before any column is read
 and adds 64 to ``pnl_add`` when the panel ends. The next panel waits
-until all 64 columns have been sent, so a transposed job runs at about
-two thirds of the untransposed rate.
+until all 64 columns have been sent, and is then scattered in one
+burst. The rates of four transposed jobs, one a tile port, of two
+strips of 40 bands each, with a NoC latency of 70 cycles, credit depths
+of 64 and engines that are always ready, are given below (run B11, the
+workload run with ``+transposed=1``). Untransposed, the same jobs move
+8,000 tile rows per 1,000 cycles in every case.
+
+===================================== ============ ===================== ==========
+Jobs                                  Window depth Tile rows per 1,000   Share of
+                                                   cycles                8,000
+===================================== ============ ===================== ==========
+Compressed rows, 20% density          24           4,490                 56%
+Compressed rows, 20% density          32           4,840                 60%
+Compressed rows, 20% density          48           4,915                 61%
+Compressed rows, every row empty      24           4,917                 61%
+Blocked-sparse, 20% of blocks         24           5,360                 67%
+===================================== ============ ===================== ==========
 
 Compress writes each dense row from ``fill_data``, eight elements a
 quarter, through the write mask. Each quarter gives one dense beat with
@@ -540,7 +574,9 @@ Edge Released after this edge
      outputs again from edge 6 on
 6    Reset pins of the slices
 7    Slices' input reset stage, pipeline copies 8 to 19 (units,
-     descriptor and completion queues, status synchronizers)
+     status synchronizer, core reset handshake)
+8    Core reset request and the core's halves of both queues,
+     when the AHB side has acknowledged the reset by then
 ==== ==========================================================
 
 The units and the slices run from edge 8 on. On assertion, with edge 1
@@ -549,19 +585,37 @@ after edge 2, every copy is set after edge 3, the units and the slices'
 reset pins after edge 4, and the slices' logic after edge 5. The interface document gives what the ports show at
 these edges.
 
-Each half of each FIFO is reset by its own domain's reset and by the
-other domain's reset synchronized into it. The dispatcher reads the
-descriptor queue only when both halves are out of reset.
+Each half of each queue is cleared by its own domain's reset and by the
+other domain's reset status synchronized into it. The two resets cross
+in a four-phase handshake, one for each domain
+(``sfc_reset_handshake``). A domain's reset raises its request and
+holds that domain's halves of both queues empty. The other domain
+synchronizes the request, which clears its own halves and the pointers
+that they publish, and returns a register of it as the acknowledge.
+The hold and the request fall once the domain's reset has ended and
+the acknowledge is high, and a request rises only once the acknowledge
+of the one before has fallen. A half therefore leaves reset only after
+the other side has cleared the pointer that it publishes, for a reset
+of any length and at any ratio of the clocks. The dispatcher reads the
+descriptor queue only when both halves are out of reset. An
+acknowledge is cleared by the reset of the domain that sends it, which
+only delays the other side and gives both handshakes a known state
+when both resets are applied.
 
-The core's reset status reaches the hclk side from copy 19 through a
-synchronizer (``u_core_status_sync``) that is not reset. The AHB side
-thus sees the core out of reset only once the slices are, and an AHB
-reset alone never looks like the core leaving reset, which would set
-IRQ_STATUS bit 2 and resend the credit depths. After a core reset the
-AHB side resends all four credit depths before it accepts a doorbell.
+The core's reset request (``u_core_handshake``) is raised by copy 19
+and reaches the hclk side through a synchronizer
+(``u_core_status_sync``) that is not reset. The AHB side thus sees the
+core out of reset only once the slices are and the handshake has
+ended, and an AHB reset alone never looks like the core leaving reset,
+which would set IRQ_STATUS bit 2 and resend the credit depths. After a
+core reset the AHB side resends all four credit depths before it
+accepts a doorbell.
 
-The AHB side's reset status (``ahb_ready``) reaches the clk side through
-two flops (``u_ahb_status_sync``). While the clk side sees the AHB reset,
+The AHB side's reset request (``ahb_ready`` of ``u_ahb_handshake``,
+low while requested) reaches the clk side through two flops
+(``u_ahb_status_sync``). While the AHB side holds its halves, STATUS
+bit 3 is set and a CREDIT_DEPTHn write waits for the resend. While the
+clk side sees the AHB reset,
 the dispatcher takes nothing from the descriptor queue and marks every
 job then running as orphaned. An orphaned job runs to its end, but its
 completion entry is discarded. The concentrators keep their credit
@@ -617,7 +671,9 @@ At 20% density the eight slices need 8 x 16 x 0.2 x 4 = 102.4 bytes a
 cycle of indices and values, and 8 x 17 x 4 / 64 = 8.5 bytes a cycle of
 row pointers. That is 1.73 beats a cycle against the two ports' 2.0. A
 slice needs 0.217 beats a cycle, and its fill path takes 0.25, a margin
-of 15%.
+of 15%. The rate of 8,000 tile rows per 1,000 cycles holds with every
+strip at most 20% dense. A pair runs at the rate of its denser strip,
+because the two slices of a pair work under common strobes.
 
 Each row-pointer beat serves one panel, that is 64 cycles of output.
 A staging slot comes free about 26 cycles after the round trip (four
