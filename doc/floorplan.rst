@@ -148,7 +148,29 @@ row-pointer buffer faces the descriptor logic beside the value bank.
 ======
 
 All slice pins are on the top edge, on M5, 8 um clear of the dense
-columns. The top's ports are placed as below.
+columns, each group in a span of its own, so that a new synthesis of
+the slice keeps the order that the top's crossings and link boxes are
+laid out for. The spans are given below, in um from the slice's left
+edge. The pin placer orders the pins within each span.
+
+============ ============= ==============================================
+Group        Span          Pins
+============ ============= ==============================================
+Scan in      8.0 to 8.4    scan_in
+Clock        16.6 to 17.0  clk
+Output       42.0 to 72.7  out_data, out_valid, pnl_strobe, stat_errors,
+                           scan_en
+Fill         70.1 to 91.4  fill_data, fill_valid, fill_part, pnl_add,
+                           cmd_data, cmd_valid, cmd_ready, stat_noc_err,
+                           stat_done
+Request      90.6 to 100.7 fill_err, rst, rd_credit, rd_valid, rd_addr,
+                           out_cw_valid, out_cw_last, out_cw_credit,
+                           out_cw_addr, out_cw_strb, stat_busy,
+                           stat_panel, stat_scatter
+Scan out     42.0 to 100.7 scan_out
+============ ============= ==============================================
+
+The top's ports are placed as below.
 
 ===================================== ====================================
 Ports                                 Place

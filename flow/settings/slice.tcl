@@ -28,6 +28,23 @@ set pin_layer            M5
 set pin_edge_margin         8.000   ;# keeps pins off the dense columns
 set strap_pin_clearance     0.100   ;# M5 strap pair to the nearest pin
 
+# Spans of the top edge, in um from the slice's left side, by the unit
+# that each group faces at the top: tile rows up to the concentrators,
+# NoC fill and commands down from the link, and the NoC requests,
+# compressed words and status back to the hub. Buses are named without
+# their index.
+set pin_groups {
+  scan_in   {8.0 8.4}     {scan_in}
+  clock     {16.6 17.0}   {clk}
+  output    {42.0 72.7}   {out_data out_valid pnl_strobe stat_errors scan_en}
+  fill      {70.1 91.4}   {fill_data fill_valid fill_part pnl_add cmd_data cmd_valid
+                           cmd_ready stat_noc_err stat_done}
+  request   {90.6 100.7}  {fill_err rst rd_credit rd_valid rd_addr out_cw_valid out_cw_last
+                           out_cw_credit out_cw_addr out_cw_strb stat_busy stat_panel
+                           stat_scatter}
+  scan_out  {42.0 100.7}  {scan_out}
+}
+
 # ------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------

@@ -111,15 +111,35 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
 # Pins
 # ------------------------------------------------------------------
 
-# Every slice pin is on the top edge, clear of the dense columns.
-set pin_names {}
+# Every slice pin is on the top edge, clear of the dense columns, in
+# the span of its group. Without the spans the pin placer orders the
+# pins by the netlist alone, so a new synthesis reorders the whole edge
+# and the top's crossings and link boxes with it.
+set placed_pins 0
+foreach {group span buses} $pin_groups {
+  set pin_names {}
+  foreach bterm [$block getBTerms] {
+    regsub {\[[0-9]+\]$} [$bterm getName] {} bus
+    if {[$bterm getSigType] eq "SIGNAL" && $bus in $buses} {
+      lappend pin_names [$bterm getName]
+    }
+  }
+  if {[llength $pin_names] == 0} {
+    error "pin group $group matches no pin"
+  }
+  lassign $span begin end
+  set_io_pin_constraint -pin_names $pin_names -region top:$begin-$end
+  incr placed_pins [llength $pin_names]
+}
+set signal_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL"} {
-    lappend pin_names [$bterm getName]
+    incr signal_pins
   }
 }
-set pin_end [expr {$slice_width - $pin_edge_margin}]
-set_io_pin_constraint -pin_names $pin_names -region top:$pin_edge_margin-$pin_end
+if {$placed_pins != $signal_pins} {
+  error "pin groups hold $placed_pins pins of $signal_pins"
+}
 
 # The M5 straps of the grid run up to the top edge, so the stretch under
 # each pair and its via stack to the top rail is closed to pins.
