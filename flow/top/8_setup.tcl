@@ -11,4 +11,9 @@ set fix_stage   8_setup
 set fix_def     8_setup.def
 set fix_netlist 8_setup.v
 set fix_corners slow
+
+# Slews are repaired first, so that the setup repair times their
+# buffers. Repaired after setup, they took run T29's rounds from
+# +15.2 ps to -49.8 ps (8_setup) and -72.6 ps (8_route).
+set fix_slew_first 1
 source flow/top/fix.tcl
