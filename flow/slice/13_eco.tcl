@@ -13,11 +13,13 @@ source flow/eco_context.tcl
 
 # The ECO keeps every register, memory and clock cell as it is, so the
 # stage stops on a change to one.
-proc refuse_frozen_changes {names} {
+proc refuse_frozen_changes {names places} {
   foreach name $names {
     set cell [get_cells -quiet [string map {\\ {}} $name]]
     if {[llength $cell] == 1 && ![changeable_cell $cell]} {
-      error "the ECO changed $name, a register, memory or clock cell"
+      set inst [[ord::get_db_block] findInst $name]
+      error "the ECO changed $name, a register, memory or clock cell (base [dict get $places $name], now\
+ [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient])"
     }
   }
 }
@@ -105,7 +107,7 @@ proc route_changes {places nets round} {
   if {[llength $removed] > 0} {
     error "the ECO removed [llength $removed] cells of the base, first [lrange $removed 0 4]"
   }
-  refuse_frozen_changes [concat $added $resized $moved]
+  refuse_frozen_changes [concat $added $resized $moved] $places
   set touched [destroy_touched_wires $nets [concat $added $resized $moved]]
   puts "round $round: [llength $added] added, [llength $resized] resized, [llength $moved] moved, $touched nets routed again"
 
@@ -166,6 +168,33 @@ apply_port_context [port_budgets $eco_dir/reports/budgets.sdc] $scene_offsets 1
 lassign [freeze_clocks_and_blocks] clock_nets clock_drivers clock_sinks blocks
 puts "frozen: $clock_nets clock nets, $clock_drivers cells that drive them, $clock_sinks that they clock, $blocks memories"
 
+# Registers behind a clock gate whose output net is not typed as a
+# clock are held too. Without that the slew repair resized the driver
+# of out_data[92], a register, on the base of run S14.
+set held_registers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] isSequential] && ![dict exists $::eco_frozen_cells $name]} {
+    set_dont_touch [get_cells $name]
+    dict set ::eco_frozen_cells $name 1
+    incr held_registers
+  }
+}
+puts "registers held besides those under the tree: $held_registers"
+
+# Frozen cells are held FIRM while the ECO runs and PLACED again before
+# the layout is written. A resize that needs room otherwise shifts its
+# neighbours, frozen or not: on the base of run S14 the slew repair
+# moved the register of out_data[92] by two sites.
+set firm_saved {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $::eco_frozen_cells [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend firm_saved $inst PLACED
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "frozen cells held in place: [expr {[llength $firm_saved] / 2}]"
+
 set base_places [placement_snapshot]
 set base_nets [net_snapshot]
 puts "base: [dict size $base_places] instances without fill"
@@ -186,8 +215,11 @@ global_route -start_incremental
 # Transitions first, because a stronger driver also moves hold
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# No base cell moves: the hold repair otherwise shifts cells to make
+# room, and on the base of run S14 it moved a register by two sites.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
-  -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -skip_pin_swap -skip_gate_cloning
+  -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -skip_pin_swap -skip_gate_cloning \
+  -skip_cell_moves
 
 # repair_timing can leave ends under the margin (RSZ-0064); each gets a
 # delay cell of its own.
@@ -241,7 +273,7 @@ for {set round 1} {$round <= $eco_route_rounds} {incr round} {
 }
 
 lassign [changed_instances $base_places] added resized moved removed
-refuse_frozen_changes [concat $added $resized $moved]
+refuse_frozen_changes [concat $added $resized $moved] $base_places
 puts "changes: [llength $added] added, [llength $resized] resized, [llength $moved] moved, $touched nets routed again"
 
 # ------------------------------------------------------------------
@@ -256,6 +288,7 @@ check_placement
 # Views
 # ------------------------------------------------------------------
 
+restore_status $firm_saved
 stage_done $eco_dir/8_route.odb
 write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v

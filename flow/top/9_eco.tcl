@@ -42,6 +42,19 @@ read_spef -corner fast $spef_dir/FF.spef
 
 lassign [freeze_clocks_and_blocks] clock_nets clock_drivers clock_sinks blocks
 puts "frozen: $clock_nets clock nets, $clock_drivers cells that drive them, $clock_sinks that they clock, $blocks slices"
+
+# Frozen cells are held FIRM while the ECO runs and PLACED again before
+# the layout is written. A resize that needs room otherwise shifts its
+# neighbours, frozen or not: on the slice's base of run S14 the slew
+# repair moved a register by two sites.
+set firm_saved {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $::eco_frozen_cells [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend firm_saved $inst PLACED
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "frozen cells held in place: [expr {[llength $firm_saved] / 2}]"
 lassign [hold_crossings] crossing_cells crossing_nets
 puts "crossings held: $crossing_cells buffers, $crossing_nets wires"
 
@@ -65,8 +78,11 @@ global_route -start_incremental -allow_congestion
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# No base cell moves: the hold repair otherwise shifts cells to make
+# room, and on the base of run S14 it moved a register by two sites.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
-  -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -skip_pin_swap -skip_gate_cloning
+  -max_buffer_percent $eco_hold_buffer_percent -max_passes $eco_hold_passes -skip_pin_swap -skip_gate_cloning \
+  -skip_cell_moves
 
 set padded [pad_hold_ends $eco_delay_cells $eco_delay_rounds $eco_hold_margin slow]
 puts "hold ends padded: $padded"
@@ -113,6 +129,7 @@ check_placement
 # The DEF is written ahead of extraction, which drops the router's
 # patches from the database. The setup round on these routed wires
 # (9_setup) writes the revision's final database.
+restore_status $firm_saved
 stage_done $eco_dir/9_eco.odb
 write_def $eco_dir/9_eco.def
 write_verilog $eco_dir/9_eco.v
