@@ -157,8 +157,23 @@ $(ECO_TOP_DIR)/sums/9_route.sum: flow/top/9_route.tcl flow/top/fix.tcl $(ECO_COM
                                  constraints/lovcen_sfc.func.sdc constraints/lovcen_sfc_eco.func.sdc FORCE
 	$(sum_inputs)
 
-$(ECO_TOP_DIR)/8_route.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v &: $(ECO_TOP_DIR)/sums/9_route.sum
+$(ECO_TOP_DIR)/9_route.odb $(ECO_TOP_DIR)/9_route.def $(ECO_TOP_DIR)/9_route.v &: $(ECO_TOP_DIR)/sums/9_route.sum
 	$(call run_layout,flow/top/9_route.tcl,$(ECO_TOP_DIR)/logs/9_route.log)
+
+$(ECO_TOP_DIR)/9_route.spef: $(ECO_TOP_DIR)/9_route.def $(ECO_SLICE_DIR)/sfc_slice.lef scripts/extract.tcl $(LAYOUT_COMMON)
+	@echo "parasitics: $<"
+	@EXTRACT_SOURCE=$< EXTRACT_LEFS=$(ECO_SLICE_DIR)/sfc_slice.lef EXTRACT_SPEF=$@ $(EXTRACT) scripts/extract.tcl \
+	  > $(ECO_TOP_DIR)/logs/9_route_extract.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/9_route_extract.log; exit 1; }
+
+# The last round sizes cells alone, on the routed wires of the one before.
+$(ECO_TOP_DIR)/sums/9_finish.sum: flow/top/9_finish.tcl $(ECO_COMMON) $(TOP_SETTINGS) \
+                                  $(ECO_TOP_DIR)/9_route.odb $(ECO_TOP_DIR)/9_route.spef \
+                                  $(ECO_SLICE_DIR)/sfc_slice_slow.lib $(ECO_SLICE_DIR)/sfc_slice_fast.lib \
+                                  constraints/lovcen_sfc.func.sdc constraints/lovcen_sfc_eco.func.sdc FORCE
+	$(sum_inputs)
+
+$(ECO_TOP_DIR)/8_route.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v &: $(ECO_TOP_DIR)/sums/9_finish.sum
+	$(call run_layout,flow/top/9_finish.tcl,$(ECO_TOP_DIR)/logs/9_finish.log)
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_DIR)/sfc_slice.lef flow/gds.py
 	$(call eco_views,top)

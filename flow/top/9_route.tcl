@@ -15,8 +15,8 @@ set fix_cap_margin  $eco_cap_margin
 set fix_slew_first  1
 set fix_source      9_setup
 set fix_spef        9_setup.spef
-set fix_stage       8_route
-set fix_def         final.def
-set fix_netlist     final.v
+set fix_stage       9_route
+set fix_def         9_route.def
+set fix_netlist     9_route.v
 set fix_corners     slow
 source flow/top/fix.tcl
