@@ -150,7 +150,8 @@ value_addr  71:46   Beat address of the strip's values
 dense_addr  45:20   Beat address of the strip's first dense row, compress
 dense_pitch 19:0    Dense pitch in beats, compress
 =========== ======= ===================================================
- Two assignments are at least one cycle apart, also when they go to
+
+Two assignments are at least one cycle apart, also when they go to
 different slices.
 
 The slice may push a read request while it holds a request credit. It

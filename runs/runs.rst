@@ -93,6 +93,15 @@ E8x   lovcen_sfc ECO, sign-off, part. +8.2      0            +4.2    n/a        
 E8d   lovcen_sfc ECO, DRC only        n/a       n/a          n/a     n/a           0      n/a        n/a     26ceccd
 T25x  lovcen_sfc sign-off, whole      -5.8      -5.8         +9.5    n/a           0      15,257     42,236  ec92655
 E8y   lovcen_sfc ECO, sign-off, whole +8.2      0            +4.2    n/a           0      n/a        n/a     3514bbb
+S13   sfc_slice  sign-off, whole      +33.8     0            +11.4   n/a           0      7,355      37,496  e0d9ae0
+T25r  lovcen_sfc routing, stopped     n/a       n/a          n/a     14.3% GR      0      n/a        n/a     7e74978
+T29a  lovcen_sfc routing, failed      -122.5    n/a          -2.1    15.0% GR      361    n/a        42,132  scratch
+S14   sfc_slice  sign-off, whole      +38.6     0            +11.9   n/a           0      7,385      37,496  782da2d
+T29b  lovcen_sfc sign-off, partial    +16.1     0            +11.6   14.4% GR      0      n/a        42,132  2ed8760
+T29   lovcen_sfc sign-off, whole      +16.1     0            +11.6   n/a           0      15,082     42,132  2ed8760
+E9s   sfc_slice  ECO, sign-off, whole +26.1     0            +8.5    n/a           0      7,430      n/a     0708a12
+E9a   lovcen_sfc ECO, sign-off, part. -48.4     -73.3        n/a     n/a           0      n/a        n/a     0708a12
+E9    lovcen_sfc ECO, sign-off, whole +12.4     0            +6.5    n/a           n/a    n/a        n/a     6000091
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -151,7 +160,19 @@ and routing checks (which T25 had passed), and E8x ran every check of
 the ECO revision but DRC. E8d ran the ECO revision's DRC check alone on
 E8's layout. T25x is the whole sign-off of T25's layout, run
 alone to its end. E8y is the whole sign-off of E8's layout, run
-alone to its end.
+alone to its end. S13 to E9 were built afresh from the committed
+flow on a new machine, with the memories' corner derate of
+``scripts/memory_derate.py`` and the reset handshake (records in
+16_reset_handshake.rst). T25r is commit 7e74978's top built again as
+a control and stopped after its detailed route, which left no
+violation. T29a is the top on the slice of S13, whose pins the pin
+placer had reordered: its overflow is the global route's share of the
+die over 100%, and its DRC figure the violations that its detailed
+route left; its repair round left 2,617 and was not extracted. S14 is
+the slice with its pins in their spans, T29b the slack and electrical
+checks of T29's layout, and T29 its whole sign-off, run alone. E9a is
+the slack check of the ECO revision before its sizing round
+(``9_finish``); E9 is its whole sign-off, run alone.
 
 The testbench and mutant runs are listed below.
 
@@ -196,6 +217,14 @@ M7    mutants, top draw                     25 of 30 all (83%),       8202758
                                             18 of 20 control (90%)
 M8    mutants, top draw                     25 of 30 all (83%),       ac240a3
                                             18 of 20 control (90%)
+B11   bench, workload, transposed and       4,490 rows at depth 24,   fa56715
+      blocked-sparse jobs, three seeds      4,840 at 32, 4,915 at 48
+B12   bench, fourteen runs with             16 items passed; the      2ed8760
+      core_reset_edge and ahb_reset_edge    edge runs fail 9 of 36
+                                            and 13 of 25 cases on
+                                            the RTL before 5e2be32
+M9    mutants, top draw                     25 of 30 all (83%),       2ed8760
+                                            18 of 20 control (90%)
 ===== ===================================== ========================= ==========
 
 2 Records
@@ -226,4 +255,6 @@ Record                                  Decision
                                         coupling, runs S12c, T25, X1, E8s and E8
 15_top_fences.rst                       Crossings routed inside their fences without
                                         timing, runs T26 to T28
+16_reset_handshake.rst                  Reset handshake, memory derate, slice pin spans,
+                                        ECO sizing round, runs S13 to E9, B11, B12
 ======================================= ==============================================
