@@ -26,9 +26,10 @@ is clean in routing, DRC and LVS, meets the drop, the clock slew and
 the port skews, and misses the data transitions of its crossing
 wires; its whole sign-off, run alone, passed 27 checks with the
 electrical and mutant checks open. The top's ECO revision (run E9)
-meets setup at SS and hold with 10 ps of uncertainty and misses
-the 120 ps data slew on 1,627 pins; its DRC, drop and routing checks
-were still running when this was written The open items stand in the README's status section.
+meets setup at SS and hold with 10 ps of uncertainty, is clean in
+routing, DRC and LVS, and misses the 120 ps data slew on 1,627 pins,
+1,583 of them at the crossing, band and link buffers (runs E9 and
+E9r) The open items stand in the README's status section.
 The hand-off files, the arrivals and placements below come from the
 views of runs S14, T29, E9s and E9, the drop from runs S14, T29 and
 E9, and the change list from runs E9s and E9.
@@ -166,7 +167,7 @@ has 139 VDD bumps (278 M9 pins) and 125 VSS bumps (250 M9 pins), as its
 target check and the abstract agree. No bump pin lies over the notch. The
 static drop limit is shared out as 0.5% inside a slice and 1.4% in the
 top. The top measured 0.69% (4.8 mV) in run T29 with each slice at the
-19.0 mW of its own run, its ECO revision in run E9 (running), and the slice
+19.0 mW of its own run, its ECO revision not yet (run E9r was running), and the slice
 0.37% in run S14.
 
 5 Port timing

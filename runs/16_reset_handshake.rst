@@ -175,3 +175,76 @@ the cluster skew (189.2 ps) and the crossing lengths (137 of 1,623 over
 1.1 times straight, worst 1.38). Flat timing meets every internal path
 and FF hold (+7.9 ps) and misses only at ports: setup at SS -14.4 ps at
 ``tile0_req_valid``, hold at SS -0.9 ps at ``tile3_valid``.
+
+7 ECO revision (E9s, E9a, E9)
+=============================
+
+The slice's ECO first stopped on 'the ECO changed out_data[92]$_DFFE_PP_,
+a register, memory or clock cell'. A probe in a scratch copy of the
+stage showed the register at its base place after every repair and
+two sites to the right after the legalizer, beside rebuffer7526, which
+the slew repair had grown to BUFx5 in place, although the register was
+LOCKED. With the frozen cells held FIRM for the whole stage the
+register stays and the resized buffer is placed legally (commit
+0708a12). The slice's ECO then changes 3.40% of its base's instances
+(903 hold buffers added, 897 cells resized, 32 moved) and its whole
+sign-off passes (E9s, 29 checks, setup +26.1 ps at SS, hold +8.5 ps
+at FF with 10 ps of uncertainty).
+
+The top's ECO rounds ended at +18.8 ps on the router's extraction,
+but sign-off's slack check read -48.4 ps at SS (E9a) on
+``u_noc0.hold_err[3]`` into ``u_link4.fill_data_n[76]``, through an
+INVx1 driving 21.5 fF at 239 ps towards a slew buffer that the
+legalizer had put 15 um away. A last round (``9_finish``, commit
+6000091) reads the routed DEF as sign-off extracts it (-48.5 ps there
+too), sizes two cells up and adds none:
+
+.. code-block:: text
+
+   9_finish  start -48.48 ps; 2 resized; end +17.63 ps; 2 resized, 1 moved, 4 nets routed again
+
+E9 is the whole sign-off of the ECO revision on commit 6000091, run
+with ten jobs (3,727 s), beside CI and the hand-off views:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lovcen_sfc_eco (not signed off): 25 passed; failed: power, ir, levels; open: mutants, electrical
+   PASS  slack        36 of 36 items passed (setup +12.4 ps at SS, hold +6.5 ps at FF with 10 ps of uncertainty)
+   PASS  drc          3 of 3 items passed (957 windows)
+   OPEN  electrical   fail slew/func/SS: 1627 pins over; worst cross0_buf1034/A 0.3805 ns (at most 0.12)
+   ERROR power        error run: macro.report: there is no file build/signoff/sfc_slice_eco/report.json
+
+The configuration reads the slice's ECO run from the folder that
+``make signoff-eco-slice`` writes, and E9s had been run into a folder
+of its own. E9r is the same whole sign-off, run alone, with that
+folder linked to E9s; it was running when this was written.
+
+The top's ECO changes 0.55% of its base's instances. Of the project's
+own checks on the ECO revision, the scan shift and four-state
+simulations and the ECO checks pass; the slice's target check fails
+its utilization (48.17% against 48%, a base at 47.99% and 903 hold
+buffers), the placement contexts fail setup at SS at u_slice0's
+arrivals (-10.6 ps at the slice's outputs; the stage's own estimate
+was +3.6 ps), flat timing misses only at ports (-15.9 ps setup at SS,
+-9.5 ps hold at FF), and the top's targets fail as in the base
+(cluster skew 189.0 ps, 139 crossings over 1.1 times straight).
+
+8 Not run, and weaknesses
+=========================
+
+- The edge counts of the interface document, sections 7.1 and 7.2,
+  were read off the RTL, and those of the core reset were seen in a
+  scratch monitor on run core_reset (request at clk edge 4, STATUS bit
+  2 two hclk edges later, the acknowledge one hclk edge after that, the
+  queues' hold ending at clk edge 8 after a long reset and at edge 11
+  after the one-edge reset). The AHB side's counts were not simulated.
+- The bench reads every other hclk cycle after an AHB reset, so a
+  transient shorter than that can pass between its reads, and its
+  phase steps (250 ps and 40 ps) can step over a narrower window. The
+  count of descriptor queue takes is checked only by
+  ``make bench-probe``, because sign-off's bench refuses a probe.
+- The top's first detailed route is cut after 600 s of wall time, so
+  it is repeatable only on an equally loaded machine; T29's ran beside
+  the slice's sign-off.
+- The handshake was not put through a separate design review; its
+  cases are those of the two edge runs.

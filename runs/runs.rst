@@ -101,7 +101,7 @@ T29b  lovcen_sfc sign-off, partial    +16.1     0            +11.6   14.4% GR   
 T29   lovcen_sfc sign-off, whole      +16.1     0            +11.6   n/a           0      15,082     42,132  2ed8760
 E9s   sfc_slice  ECO, sign-off, whole +26.1     0            +8.5    n/a           0      7,430      n/a     0708a12
 E9a   lovcen_sfc ECO, sign-off, part. -48.4     -73.3        n/a     n/a           0      n/a        n/a     0708a12
-E9    lovcen_sfc ECO, sign-off, whole +12.4     0            +6.5    n/a           n/a    n/a        n/a     6000091
+E9    lovcen_sfc ECO, sign-off, whole +12.4     0            +6.5    n/a           0      15,101     42,132  6000091
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -172,7 +172,11 @@ route left; its repair round left 2,617 and was not extracted. S14 is
 the slice with its pins in their spans, T29b the slack and electrical
 checks of T29's layout, and T29 its whole sign-off, run alone. E9a is
 the slack check of the ECO revision before its sizing round
-(``9_finish``); E9 is its whole sign-off, run alone.
+(``9_finish``); E9 is its whole sign-off, run alone, whose power,
+drop and levels checks stopped on the slice's ECO run, which the
+configuration reads from ``build/signoff/sfc_slice_eco/`` and which
+had been made in another folder. E9r is the same whole sign-off with
+that folder linked to the slice's run E9s.
 
 The testbench and mutant runs are listed below.
 

@@ -36,20 +36,19 @@ lovcen_sfc_eco,bench_scatter_mean_cycles,61.7
 lovcen_sfc_eco,bench_tile_latency_cycles,8
 lovcen_sfc_eco,bench_window_end_ns,1997
 lovcen_sfc_eco,bench_window_start_ns,951
-lovcen_sfc_eco,cell_area_um2,15279.4
+lovcen_sfc_eco,cell_area_um2,15101.1
 lovcen_sfc_eco,core_area_um2,468428
 lovcen_sfc_eco,die_area_um2,468428
-lovcen_sfc_eco,eco_changed_cells,769
-lovcen_sfc_eco,excepted_endpoints,1492
+lovcen_sfc_eco,eco_changed_cells,664
+lovcen_sfc_eco,excepted_endpoints,1500
 lovcen_sfc_eco,exceptions,16
-lovcen_sfc_eco,hold_slack_ns,0.004168
+lovcen_sfc_eco,hold_slack_ns,0.006478
 lovcen_sfc_eco,max_delays_ns,1
 lovcen_sfc_eco,period_ns,1
-lovcen_sfc_eco,power_mw,180.833
-lovcen_sfc_eco,setup_slack_ns,0.008247
-lovcen_sfc_eco,synth_cells,42236
-lovcen_sfc_eco,timed_endpoints,92729
-lovcen_sfc_eco,wire_length_um,2.08117e+06
+lovcen_sfc_eco,setup_slack_ns,0.012378
+lovcen_sfc_eco,synth_cells,42132
+lovcen_sfc_eco,timed_endpoints,92765
+lovcen_sfc_eco,wire_length_um,2.07905e+06
 sfc_slice,bench_compress_rows_per_kcycle,69.8
 sfc_slice,bench_cwr_bytes_per_write,15.9
 sfc_slice,bench_cwr_writes_per_kcycle,242.8
