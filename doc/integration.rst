@@ -167,7 +167,7 @@ has 139 VDD bumps (278 M9 pins) and 125 VSS bumps (250 M9 pins), as its
 target check and the abstract agree. No bump pin lies over the notch. The
 static drop limit is shared out as 0.5% inside a slice and 1.4% in the
 top. The top measured 0.69% (4.8 mV) in run T29 with each slice at the
-19.0 mW of its own run, its ECO revision not yet (run E9r was running), and the slice
+19.0 mW of its own run, its ECO revision 0.69% (4.9 mV) in run E9r, and the slice
 0.37% in run S14.
 
 5 Port timing

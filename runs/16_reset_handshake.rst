@@ -217,7 +217,15 @@ with ten jobs (3,727 s), beside CI and the hand-off views:
 The configuration reads the slice's ECO run from the folder that
 ``make signoff-eco-slice`` writes, and E9s had been run into a folder
 of its own. E9r is the same whole sign-off, run alone, with that
-folder linked to E9s; it was running when this was written.
+folder linked to E9s (thirteen jobs, 3,044 s):
+
+.. code-block:: text
+
+   SIGNOFF OPEN lovcen_sfc_eco (not signed off): 28 passed; open: mutants, electrical
+   PASS  power        4 of 4 items passed (184.3 mW)
+   PASS  ir           2 of 2 items passed (VSS 0.694 %, 4.86 mV)
+   PASS  levels       1 of 1 items passed (build/signoff/sfc_slice_eco/report.json says PASS)
+   PASS  drc          3 of 3 items passed (957 windows)
 
 The top's ECO changes 0.55% of its base's instances. Of the project's
 own checks on the ECO revision, the scan shift and four-state

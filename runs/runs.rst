@@ -102,6 +102,7 @@ T29   lovcen_sfc sign-off, whole      +16.1     0            +11.6   n/a        
 E9s   sfc_slice  ECO, sign-off, whole +26.1     0            +8.5    n/a           0      7,430      n/a     0708a12
 E9a   lovcen_sfc ECO, sign-off, part. -48.4     -73.3        n/a     n/a           0      n/a        n/a     0708a12
 E9    lovcen_sfc ECO, sign-off, whole +12.4     0            +6.5    n/a           0      15,101     42,132  6000091
+E9r   lovcen_sfc ECO, sign-off, whole +12.4     0            +6.5    n/a           0      15,101     42,132  6000091
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's

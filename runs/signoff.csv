@@ -45,6 +45,7 @@ lovcen_sfc_eco,exceptions,16
 lovcen_sfc_eco,hold_slack_ns,0.006478
 lovcen_sfc_eco,max_delays_ns,1
 lovcen_sfc_eco,period_ns,1
+lovcen_sfc_eco,power_mw,184.309
 lovcen_sfc_eco,setup_slack_ns,0.012378
 lovcen_sfc_eco,synth_cells,42132
 lovcen_sfc_eco,timed_endpoints,92765
