@@ -379,7 +379,8 @@ A core reset alone (``rst_n`` low) drops running and queued jobs and
 their completions and empties both queues. The registers stay readable
 and writable over AHB-Lite throughout. STATUS bit 2 is set while the
 reset lasts, and IRQ_STATUS bit 2 is set when the AHB side sees the core
-leave reset, so at power-on it is set only if ``hresetn`` rose first.
+leave reset, which includes every power-on, whichever reset is released
+first.
 The NoC router and the engines must be reset with ``rst_n``, since
 responses and credits in flight are lost.
 
