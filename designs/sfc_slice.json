@@ -78,7 +78,7 @@
       "+test=malformed",
       "+test=noc",
       "+test=credits",
-      "+test=core_reset,core_reset_edge",
+      "+test=core_reset,core_reset_edge,core_reset_status",
       "+test=ahb_reset,ahb_reset_edge",
       "+test=workload"
     ],

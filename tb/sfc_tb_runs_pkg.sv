@@ -16,6 +16,11 @@ package sfc_tb_runs_pkg;
   localparam int CORE_PHASE_STEP = 250;
   localparam int AHB_PHASE_STEP  = 40;
 
+  // Core reset under STATUS reads: steps of the hclk phase, and the most
+  // reads before STATUS must be back to zero
+  localparam int STATUS_PHASE_STEP = 250;
+  localparam int STATUS_READ_LIMIT = 200;
+
   // The runs live in a class, so that the simulator compiles each task
   // once rather than copying it into every caller.
   class sfc_runs;
@@ -2273,6 +2278,148 @@ package sfc_tb_runs_pkg;
     endtask
 
     // ------------------------------------------------------------------
+    // Run core_reset_status: STATUS read through a core reset over the
+    // phase of hclk
+    // ------------------------------------------------------------------
+    // After power-on the four resent depths have been taken, so the
+    // descriptor queue is empty with both pointers at four. rst_n falls
+    // 400 ps after a clk edge that hclk follows by phase_ps, modulo its
+    // period, and STATUS is read back to back from before the fall until
+    // it is zero again after the resend. A read samples STATUS in every
+    // other hclk cycle, so phases of one period and more repeat those
+    // below it with the reads one cycle later.
+    task core_reset_status_case(int period_ps, int phase_ps);
+      bit [31:0] value;
+      bit [31:0] trailing;
+      bit [31:0] distinct [$];
+      bit error;
+      bit reset_seen;
+      bit checked;
+      int ticket;
+      int ahead;
+      int reads;
+      int lead_edges;
+      int low_edges;
+      int fall_cycle;
+      longint fall_edge_ps;
+      longint first_rise_ps;
+      string where;
+      string values;
+
+      where = $sformatf("hclk %0d ps phase %0d ps", period_ps, phase_ps);
+      desc_takes = 0;
+      power_on(period_ps);
+      monitor_pause();
+      reg_expect(REG_STATUS, 32'h0);
+      if (desc_probed && desc_takes != 4) begin
+        fail($sformatf("%s: the dispatcher took %0d entries at power-on, expected the 4 resent depths",
+                       where, desc_takes));
+      end
+
+      // The first read starts at a placed hclk edge six periods before the
+      // one that follows the fall edge by phase_ps. The reset is held long
+      // enough for the AHB side to see it at any hclk period.
+      @(cycle);
+      lead_edges    = (8 * period_ps) / clock_ps() + 1;
+      fall_cycle    = cycle + lead_edges;
+      fall_edge_ps  = now_ps() + longint'(lead_edges) * clock_ps();
+      first_rise_ps = fall_edge_ps + phase_ps - 6 * period_ps;
+      hclk_rise_ps  = first_rise_ps;
+      low_edges     = RESET_GRACE + (4 * period_ps) / clock_ps() + 2;
+      while (now_ps() < first_rise_ps) begin
+        @(hcycle);
+      end
+
+      reset_seen = 0;
+      checked    = 1;
+      reads      = 0;
+      distinct.delete();
+      ticket = ahb_post(AHB_TRANSFER, 1'b0, REG_STATUS);
+      ahead  = ahb_post(AHB_TRANSFER, 1'b0, REG_STATUS);
+      fork
+        begin
+          while (cycle < fall_cycle) begin
+            @(cycle);
+          end
+          #0.4;
+          core_reset_n = 1'b0;
+          core_reset_flush();
+          desc_takes = 0;
+          repeat (low_edges) @(cycle);
+          #0.3;
+          core_reset_n = 1'b1;
+        end
+
+        // Bit 1 is checked until the AHB side has seen the core leave
+        // reset. The queue is empty before the fall and the reset empties
+        // it, and nothing is pushed before the resend. The resend then
+        // pushes the four depths at consecutive hclk edges, while a take
+        // reaches the AHB side only through the read pointer's
+        // synchronizer, so the queue can read full for a cycle during the
+        // resend at 400 MHz. Reads from then on are only reported.
+        forever begin
+          ahb_collect(ticket, value, error);
+          ticket = ahead;
+          reads++;
+          if (error) begin
+            fail($sformatf("%s: ERROR response to STATUS read %0d", where, reads));
+          end
+          if (distinct.size() == 0 || distinct[distinct.size() - 1] !== value) begin
+            distinct.push_back(value);
+          end
+          if (value[2]) begin
+            reset_seen = 1;
+          end else if (reset_seen) begin
+            checked = 0;
+          end
+          if (checked && value[1]) begin
+            fail($sformatf("%s: STATUS read %0d returned at %0.3f ns gives %h, queue full while empty",
+                           where, reads, $realtime, value));
+          end
+          if ((reset_seen && !checked && value == 32'h0) || reads >= STATUS_READ_LIMIT) begin
+            break;
+          end
+          ahead = ahb_post(AHB_TRANSFER, 1'b0, REG_STATUS);
+        end
+      join
+      ahb_collect(ticket, trailing, error);
+
+      values = "";
+      foreach (distinct[i]) begin
+        values = {values, $sformatf(" %h", distinct[i])};
+      end
+      $display("INFO %s: STATUS over %0d reads%s", where, reads, values);
+      if (!reset_seen) begin
+        fail($sformatf("%s: STATUS bit 2 never read set in %0d reads", where, reads));
+      end else if (checked || value != 32'h0) begin
+        fail($sformatf("%s: STATUS %h after %0d reads, not back to zero", where, value, reads));
+      end
+
+      wait_cycles(20);
+      reg_expect(REG_STATUS, 32'h0);
+      reg_expect(REG_IRQ_STATUS, 32'h4);
+      reg_write(REG_IRQ_STATUS, 32'h4);
+      if (desc_probed && desc_takes != 4) begin
+        fail($sformatf("%s: the dispatcher took %0d entries after the reset, expected the 4 resent depths",
+                       where, desc_takes));
+      end
+    endtask
+
+    task test_core_reset_status();
+      int periods [$];
+      int given;
+      sweep_points(HCLK_PERIOD_PS, HCLK_PERIOD_PS, periods, given);
+      foreach (periods[p]) begin
+        for (int phase = 0; phase < 2 * periods[p]; phase += STATUS_PHASE_STEP) begin
+          core_reset_status_case(periods[p], given >= 0 ? given : phase);
+          if (given >= 0) begin
+            break;
+          end
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------
     // Run workload: four ports in steady state
     // ------------------------------------------------------------------
     task test_workload();
@@ -2400,21 +2547,22 @@ package sfc_tb_runs_pkg;
 
     task run_one(string name);
       case (name)
-        "csr":             test_csr();
-        "expand":          test_expand();
-        "edge":            test_edge();
-        "blocked":         test_blocked();
-        "transposed":      test_transposed();
-        "compress":        test_compress();
-        "malformed":       test_malformed();
-        "noc":             test_noc();
-        "credits":         test_credits();
-        "core_reset":      test_core_reset();
-        "ahb_reset":       test_ahb_reset();
-        "workload":        test_workload();
-        "core_reset_edge": test_core_reset_edge();
-        "ahb_reset_edge":  test_ahb_reset_edge();
-        default:           fail($sformatf("no run named %s", name));
+        "csr":               test_csr();
+        "expand":            test_expand();
+        "edge":              test_edge();
+        "blocked":           test_blocked();
+        "transposed":        test_transposed();
+        "compress":          test_compress();
+        "malformed":         test_malformed();
+        "noc":               test_noc();
+        "credits":           test_credits();
+        "core_reset":        test_core_reset();
+        "ahb_reset":         test_ahb_reset();
+        "workload":          test_workload();
+        "core_reset_edge":   test_core_reset_edge();
+        "ahb_reset_edge":    test_ahb_reset_edge();
+        "core_reset_status": test_core_reset_status();
+        default:             fail($sformatf("no run named %s", name));
       endcase
     endtask
 
