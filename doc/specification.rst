@@ -590,7 +590,11 @@ Each half of each queue is cleared by its own domain's reset and by the
 other domain's reset status synchronized into it. The two resets cross
 in a four-phase handshake, one for each domain
 (``sfc_reset_handshake``). A domain's reset raises its request and
-holds that domain's halves of both queues empty. The other domain
+holds that domain's halves of both queues empty. Until the acknowledge
+of the request, the pointers that those halves publish hold their
+values, so the other domain takes the request before either pointer
+moves, at any phase and ratio of the clocks and with either
+synchronizer resolving late. The other domain
 synchronizes the request, which clears its own halves and the pointers
 that they publish, and returns a register of it as the acknowledge.
 The hold and the request fall once the domain's reset has ended and

@@ -133,17 +133,21 @@ module lovcen_sfc
   // sfc_reset_handshake). The side in reset holds its halves of both
   // queues empty (core_hold, ahb_hold) and keeps its status asserted
   // towards the other side until that side, having cleared the halves
-  // and pointers that face it, acknowledges. An acknowledge is a
+  // and pointers that face it, acknowledges. Until then the side in
+  // reset also holds the pointers that its halves publish (core_unacked,
+  // ahb_unacked), so none moves ahead of its status. An acknowledge is a
   // register of the synchronized status, taken at the edge at which
   // that status clears the pointers, and is cleared by its own side's
   // reset, which only delays the other side.
   logic ahb_rst;
   logic ahb_hold;
+  logic ahb_unacked;
   logic ahb_ready;
   logic ahb_ready_core;
   logic ahb_in_reset;
   logic ahb_ack;
   logic core_hold;
+  logic core_unacked;
   logic core_status;
   logic core_in_reset;
   logic core_ack;
@@ -161,7 +165,8 @@ module lovcen_sfc
     .rst       (ahb_rst),
     .ack_async (ahb_ack),
     .hold      (ahb_hold),
-    .status    (ahb_ready)
+    .status    (ahb_ready),
+    .unacked   (ahb_unacked)
   );
 
   sfc_sync #(
@@ -189,7 +194,8 @@ module lovcen_sfc
     .rst       (rst_copy[RST_CORE_STATUS]),
     .ack_async (core_ack),
     .hold      (core_hold),
-    .status    (core_status)
+    .status    (core_status),
+    .unacked   (core_unacked)
   );
 
   // Not reset, so that an AHB reset alone is never taken for the core
@@ -259,12 +265,14 @@ module lovcen_sfc
     .write_clk       (hclk),
     .write_rst       (ahb_rst || ahb_hold),
     .write_other_rst (core_in_reset),
+    .write_unacked   (ahb_unacked),
     .push            (desc_push),
     .push_data       (desc_push_entry),
     .write_used      (desc_used),
     .read_clk        (clk),
     .read_rst        (rst_copy[RST_DESCRIPTOR] || core_hold),
     .read_other_rst  (ahb_in_reset),
+    .read_unacked    (core_unacked),
     .pop             (desc_pop),
     .read_level      (desc_level),
     .read_words      (desc_words)
@@ -277,12 +285,14 @@ module lovcen_sfc
     .write_clk       (clk),
     .write_rst       (rst_copy[RST_COMPLETION] || core_hold),
     .write_other_rst (ahb_in_reset),
+    .write_unacked   (core_unacked),
     .push            (completion_push),
     .push_data       (completion_push_entry),
     .write_used      (completion_used),
     .read_clk        (hclk),
     .read_rst        (ahb_rst || ahb_hold),
     .read_other_rst  (core_in_reset),
+    .read_unacked    (ahb_unacked),
     .pop             (completion_pop),
     .read_level      (completion_level),
     .read_words      (completion_words)

@@ -9,6 +9,7 @@ module sfc_async_fifo #(
   input  logic             write_clk,
   input  logic             write_rst,
   input  logic             write_other_rst,
+  input  logic             write_unacked,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic [2:0]       write_used,
@@ -16,6 +17,7 @@ module sfc_async_fifo #(
   input  logic             read_clk,
   input  logic             read_rst,
   input  logic             read_other_rst,
+  input  logic             read_unacked,
   input  logic             pop,
   output logic [2:0]       read_level,
   output logic [WIDTH-1:0] read_words [4]
@@ -55,10 +57,14 @@ module sfc_async_fifo #(
     end
   end
 
-  // The published pointer follows one cycle behind and ignores the own
-  // reset, so the other half always sees that reset before the jump.
+  // The published pointer holds from the own reset until the other side
+  // has acknowledged it, so the other half always sees that reset before
+  // the jump. It then carries the cleared pointer, ahead of the status's
+  // release. The other side's reset clears it once that side holds.
   always_ff @(posedge write_clk) begin
-    if (write_other_rst) begin
+    if (write_unacked) begin
+      write_gray <= write_gray;
+    end else if (write_other_rst) begin
       write_gray <= '0;
     end else begin
       write_gray <= to_gray(write_pointer);
@@ -109,7 +115,9 @@ module sfc_async_fifo #(
   end
 
   always_ff @(posedge read_clk) begin
-    if (read_other_rst) begin
+    if (read_unacked) begin
+      read_gray <= read_gray;
+    end else if (read_other_rst) begin
       read_gray <= '0;
     end else begin
       read_gray <= to_gray(read_pointer);

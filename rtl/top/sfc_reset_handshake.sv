@@ -14,6 +14,11 @@
 // has cleared the pointer that it publishes, at any ratio of the clocks
 // and for a reset of any length.
 //
+// Unacked is high from the own reset until the acknowledge of its
+// request. It holds the pointers that this side's halves publish, so
+// that the other side has taken the status before either pointer
+// moves, whichever synchronizer resolves late.
+//
 // The status flop carries the request, inverted when ACTIVE_LOW is set,
 // so that it can feed the other side's synchronizer directly.
 module sfc_reset_handshake #(
@@ -23,7 +28,8 @@ module sfc_reset_handshake #(
   input  logic rst,
   input  logic ack_async,
   output logic hold,
-  output logic status
+  output logic status,
+  output logic unacked
 );
 
   logic ack;
@@ -41,7 +47,8 @@ module sfc_reset_handshake #(
     .q   (ack)
   );
 
-  assign req = ACTIVE_LOW ? !status : status;
+  assign req     = ACTIVE_LOW ? !status : status;
+  assign unacked = (rst || hold) && !(req && ack);
 
   always_comb begin
     req_next = req;
