@@ -87,6 +87,20 @@ proc freeze_clocks_and_blocks {} {
   return [list [llength $nets] [llength $drivers] [llength $sinks] [llength $blocks]]
 }
 
+# Frozen cells that are PLACED are made FIRM, and the list that
+# restore_status takes to give them back is returned. A resize that
+# needs room otherwise shifts its neighbours, frozen or not.
+proc hold_frozen_cells {} {
+  set saved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::eco_frozen_cells [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend saved $inst PLACED
+      $inst setPlacementStatus FIRM
+    }
+  }
+  return $saved
+}
+
 # ------------------------------------------------------------------
 # Snapshots of the base
 # ------------------------------------------------------------------

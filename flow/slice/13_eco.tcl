@@ -186,13 +186,7 @@ puts "registers held besides those under the tree: $held_registers"
 # the layout is written. A resize that needs room otherwise shifts its
 # neighbours, frozen or not: on the base of run S14 the slew repair
 # moved the register of out_data[92] by two sites.
-set firm_saved {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $::eco_frozen_cells [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] eq "PLACED"} {
-    lappend firm_saved $inst PLACED
-    $inst setPlacementStatus FIRM
-  }
-}
+set firm_saved [hold_frozen_cells]
 puts "frozen cells held in place: [expr {[llength $firm_saved] / 2}]"
 
 set base_places [placement_snapshot]

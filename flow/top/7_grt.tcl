@@ -95,13 +95,17 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-# Hold repair may stop at its buffer limit. The misses left then stand
-# in the reports below and in sign-off, and the flow goes on to routing.
+
+# Hold is repaired ahead of setup. In run T30 the setup repair reached
+# +17.2 ps and was then taken back whole because it cost hold slack,
+# which left the detailed route at -217 ps. Hold repair may stop at its
+# buffer limit; the misses left then stand in the reports below and in
+# sign-off, and the flow goes on to routing.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"
 }
+repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 join_regions
 detailed_placement
 check_placement

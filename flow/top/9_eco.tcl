@@ -47,13 +47,7 @@ puts "frozen: $clock_nets clock nets, $clock_drivers cells that drive them, $clo
 # the layout is written. A resize that needs room otherwise shifts its
 # neighbours, frozen or not: on the slice's base of run S14 the slew
 # repair moved a register by two sites.
-set firm_saved {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $::eco_frozen_cells [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] eq "PLACED"} {
-    lappend firm_saved $inst PLACED
-    $inst setPlacementStatus FIRM
-  }
-}
+set firm_saved [hold_frozen_cells]
 puts "frozen cells held in place: [expr {[llength $firm_saved] / 2}]"
 lassign [hold_crossings] crossing_cells crossing_nets
 puts "crossings held: $crossing_cells buffers, $crossing_nets wires"

@@ -46,13 +46,7 @@ lassign [hold_crossings] crossing_cells crossing_nets
 puts "crossings held: $crossing_cells buffers, $crossing_nets wires"
 
 # Frozen cells stay in place while resized neighbours are legalized.
-set firm_saved {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $::eco_frozen_cells [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] eq "PLACED"} {
-    lappend firm_saved $inst PLACED
-    $inst setPlacementStatus FIRM
-  }
-}
+set firm_saved [hold_frozen_cells]
 puts "frozen cells held in place: [expr {[llength $firm_saved] / 2}]"
 
 set base_places [placement_snapshot]

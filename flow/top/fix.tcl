@@ -62,6 +62,11 @@ foreach corner $fix_corners {
 lassign [freeze_clocks_and_blocks] clock_nets clock_drivers clock_sinks blocks
 lassign [hold_crossings] crossing_cells crossing_nets
 puts "crossings held: $crossing_cells buffers, $crossing_nets wires"
+
+# In run T30 the base's repair moved four registers of u_link1 by a
+# site, which would have routed their clock net again.
+set firm_saved [hold_frozen_cells]
+puts "frozen cells held in place: [expr {[llength $firm_saved] / 2}]"
 set base_places [placement_snapshot]
 set base_nets [net_snapshot]
 puts "routed: [dict size $base_places] instances without fill"
@@ -138,6 +143,37 @@ global_route -end_incremental -congestion_report_file $fix_dir/reports/${fix_sta
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $fix_dir/reports/${fix_stage}_drc.rpt -verbose 1
 
+# The router stops where its count of violations no longer falls, and
+# a further call goes on from its wires. In run T30 the base's first
+# repair left 45 violations in three spots of the hub's top rows, which
+# a second call cleared. In run T31 eleven stayed over three calls at
+# the hub ends of slice 2's crossings, so the nets that the markers
+# name, held crossings and clock nets aside, are routed afresh.
+for {set call 2} {$call <= 3} {incr call} {
+  set report [open $fix_dir/reports/${fix_stage}_drc.rpt]
+  set markers [read $report]
+  close $report
+  set left [regexp -all {violation type:} $markers]
+  if {$left == 0} {
+    break
+  }
+  set ripped 0
+  foreach token [lsort -unique [regexp -all -inline {net:\S+} $markers]] {
+    set net [[ord::get_db_block] findNet [string range $token 4 end]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr ripped
+    }
+  }
+  puts "detailed route call $call after $left violations, $ripped of their nets routed afresh"
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $fix_dir/reports/${fix_stage}_drc.rpt -verbose 1
+}
+
 filler_placement $filler_cells
 global_connect
 check_placement
@@ -148,6 +184,7 @@ check_placement
 
 # The DEF is written ahead of extraction, which drops the router's
 # patches from the database.
+restore_status $firm_saved
 stage_done $fix_dir/$fix_stage.odb
 write_def $fix_dir/$fix_def
 write_verilog $fix_dir/$fix_netlist
