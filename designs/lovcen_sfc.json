@@ -80,7 +80,7 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=csr",
+      "+test=csr,completion_fill",
       "+test=expand",
       "+test=edge",
       "+test=blocked",

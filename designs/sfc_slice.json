@@ -69,7 +69,7 @@
     "data": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=csr",
+      "+test=csr,completion_fill",
       "+test=expand",
       "+test=edge",
       "+test=blocked",

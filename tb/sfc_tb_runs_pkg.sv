@@ -21,6 +21,10 @@ package sfc_tb_runs_pkg;
   localparam int STATUS_PHASE_STEP = 250;
   localparam int STATUS_READ_LIMIT = 200;
 
+  // Completion queue fills: rounds, and jobs a round (one past the queue)
+  localparam int FILL_ROUNDS = 8;
+  localparam int FILL_JOBS   = 5;
+
   // The runs live in a class, so that the simulator compiles each task
   // once rather than copying it into every caller.
   class sfc_runs;
@@ -2527,6 +2531,69 @@ package sfc_tb_runs_pkg;
 
 
     // ------------------------------------------------------------------
+    // Run completion_fill: a full completion queue at every read pointer
+    // ------------------------------------------------------------------
+    // Each round takes five completions, so the eight fills meet the AHB
+    // side's read pointer at every value modulo 8. The jobs are run one at
+    // a time, because only then is their finishing order known.
+    task test_completion_fill();
+      tb_job fill [$];
+      bit [31:0] word;
+      bit taken;
+      int pointer;
+      string where;
+
+      start_up();
+      pointer = 0;
+      for (int round = 0; round < FILL_ROUNDS; round++) begin
+        where = $sformatf("round %0d, read pointer %0d modulo 8", round, pointer % 8);
+
+        // four completions queued, the fifth held in the core
+        monitor_pause();
+        fill.delete();
+        for (int k = 0; k < FILL_JOBS; k++) begin
+          fill.push_back(csr_job(k % 4, 1 + k % 2, 1, 20));
+          submit(fill[k]);
+          wait_data(fill[k]);
+          wait_cycles(20);
+        end
+        wait_cycles(300);
+        reg_expect(REG_DONE_COUNT, done_count_seen);
+        reg_expect(REG_DONE_JOB, 32'h8000_0000, 32'h8000_0000);
+
+        // A queue that reads full too early still keeps the order, so the
+        // count of held jobs in STATUS bits 11:8 is checked as well.
+        reg_read(REG_STATUS, word);
+        if (word !== 32'h0000_0101) begin
+          fail($sformatf("%s: STATUS %h with the completion queue full, expected 0000_0101", where, word));
+        end
+
+        // taken in submission order, then none left
+        for (int k = 0; k < FILL_JOBS; k++) begin
+          reg_read(REG_DONE_JOB, word);
+          if (!word[31]) begin
+            fail($sformatf("%s: completion %0d of %0d missing", where, k + 1, FILL_JOBS));
+            break;
+          end
+          if (word[3:0] != fill[k].id) begin
+            fail($sformatf("%s: completion %0d shows job identifier %0d, expected %0d",
+                           where, k + 1, word[3:0], fill[k].id));
+          end
+          take_completion(taken);
+        end
+        take_completion(taken);
+        if (taken) begin
+          fail($sformatf("%s: a completion beyond the %0d jobs", where, FILL_JOBS));
+        end
+        pointer += FILL_JOBS;
+      end
+
+      monitor_on = 1;
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      check_idle();
+    endtask
+
+    // ------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------
     // +test may list several runs, separated by commas. Each one after the
@@ -2548,6 +2615,7 @@ package sfc_tb_runs_pkg;
     task run_one(string name);
       case (name)
         "csr":               test_csr();
+        "completion_fill":   test_completion_fill();
         "expand":            test_expand();
         "edge":              test_edge();
         "blocked":           test_blocked();
