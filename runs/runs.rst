@@ -103,6 +103,12 @@ E9s   sfc_slice  ECO, sign-off, whole +26.1     0            +8.5    n/a        
 E9a   lovcen_sfc ECO, sign-off, part. -48.4     -73.3        n/a     n/a           0      n/a        n/a     0708a12
 E9    lovcen_sfc ECO, sign-off, whole +12.4     0            +6.5    n/a           0      15,101     42,132  6000091
 E9r   lovcen_sfc ECO, sign-off, whole +12.4     0            +6.5    n/a           0      15,101     42,132  6000091
+S15   sfc_slice  sign-off, whole      +38.6     0            +11.9   n/a           0      7,385      37,496  before 155f0c9
+T30   lovcen_sfc routing, failed      -217.3    n/a          +7.8    14% GR        807    n/a        42,177  before 83b6020
+T31a  lovcen_sfc routing, failed      +13.4     n/a          -4.6    14% GR        11     n/a        42,177  before 83b6020
+T31   lovcen_sfc sign-off, whole      +39.0     0            +4.7    n/a           0      15,427     42,177  83b6020
+E10s  sfc_slice  ECO, sign-off, whole +12.5     0            +8.5    n/a           0      7,438      n/a     83b6020
+E10   lovcen_sfc ECO, routing, failed +15.8     n/a          n/a     n/a           10,489 n/a        42,177  83b6020
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -179,6 +185,18 @@ configuration reads from ``build/signoff/sfc_slice_eco/`` and which
 had been made in another folder. E9r is the same whole sign-off with
 that folder linked to the slice's run E9s.
 
+S15 to E10 were built for the reset fix of commit 155f0c9 (records in
+17_status_pointers.rst). S15 signs off S14's layout again with the
+new RTL and testbench. T30 ran the flow of T29 and failed in its
+third repair round, whose figures are given: its WNS is that of its
+detailed route, its hold that of global route, and its DRC figure the
+shorts that extraction refused. T31a is the first attempt on the
+flow of commit 83b6020 without the rip-up of marked nets, stopped in
+its first repair round with 11 violations; its figures are those of
+its detailed route. T31's hold is at SS (+10.0 ps at FF). E10 is the
+top's ECO on T31, which stopped in its first setup round, whose WNS
+on global routes and final marker count are given.
+
 The testbench and mutant runs are listed below.
 
 ===== ===================================== ========================= ==========
@@ -230,6 +248,15 @@ B12   bench, fourteen runs with             16 items passed; the      2ed8760
                                             the RTL before 5e2be32
 M9    mutants, top draw                     25 of 30 all (83%),       2ed8760
                                             18 of 20 control (90%)
+B13   bench, core_reset_status              6 of 20 cases fail on     4301ce1
+                                            the RTL of 083ed09, 20
+                                            of 20 pass on 155f0c9
+M10   mutants, top draw, completion_fill    25 of 30 all (83%),       e9cf158
+                                            18 of 20 control (90%);
+                                            T31 on 83b6020: 24 of
+                                            30 (80%)
+S15m  bench, coverage and mutants, slice    15 bench items passed;    e9cf158
+                                            26 of 30 all (87%)
 ===== ===================================== ========================= ==========
 
 2 Records
@@ -262,4 +289,6 @@ Record                                  Decision
                                         timing, runs T26 to T28
 16_reset_handshake.rst                  Reset handshake, memory derate, slice pin spans,
                                         ECO sizing round, runs S13 to E9, B11, B12
+17_status_pointers.rst                  Published pointers held in reset, hold before setup
+                                        on global routes, runs B13, S15 to E10, M10
 ======================================= ==============================================
