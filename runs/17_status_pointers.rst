@@ -178,8 +178,10 @@ and the testbench. S15 is its whole sign-off on commit 4301ce1 (eight
 jobs, 1,390 s): SIGNOFF PASS, 28 checks, with the figures of S14
 (setup +38.6 ps, hold +11.9 ps, mutants 26 of 30). S15m renewed its
 bench, coverage and mutant checks on the testbench with completion_fill:
-26 of 30 mutants caught (87%) and every bench and coverage item passed.
-E10sm did the same for the ECO slice, with the same survivors.
+26 of 30 mutants caught (87%), the same four survivors, and 19 of 20
+control mutants (95%, S15: 18 of 20): the slice draw's control
+mutant 110 no longer survives on the bench with completion_fill. E10sm renewed the same checks of
+the ECO slice with the same result.
 
 Of the project's own checks on T31 (``make -k own-checks``), the scan
 shift and four-state simulations of both levels pass, the slice's

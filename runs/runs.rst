@@ -256,7 +256,10 @@ M10   mutants, top draw, completion_fill    25 of 30 all (83%),       e9cf158
                                             T31 on 83b6020: 24 of
                                             30 (80%)
 S15m  bench, coverage and mutants, slice    15 bench items passed;    e9cf158
-                                            26 of 30 all (87%)
+                                            26 of 30 all (87%), 19
+                                            of 20 control (95%);
+                                            E10sm the same on the
+                                            ECO slice
 ===== ===================================== ========================= ==========
 
 2 Records
