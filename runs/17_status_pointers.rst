@@ -251,6 +251,7 @@ revision.
   route was cut at 600 s of wall time beside T30's stages and a slice
   sign-off, so it also depends on the machine's load.
 - The hand-off views (``make views``) were not built again for T31.
-- The test command was not run in a clean clone on this state; its
-  bench, coverage and mutant checks ran in M10, S15m and E10sm, and
-  ``make bench-probe`` passed on commit 155f0c9.
+- The test command passed in a clean clone of commit 5ec259b
+  (``.ci/run``, 1,327 s), and ``make bench-probe`` on commit 155f0c9.
+  ``make signoff`` was not run as one command; its parts ran as the
+  runs above.
