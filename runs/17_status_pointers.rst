@@ -230,10 +230,12 @@ The markers lie in the hub's top rows (x 350 to 500 um, y 450 to
 500 um). The legalizer moved 43 cells over 12 rows there, against 7
 in T31's ``8_setup``, and the incremental global route of the 424
 touched nets left an overflow of 808 (T31's ``8_setup``: 112), which
-it settled by moving parts of 159 other nets. A likely cause, not
-tested, is that the ECO's cells fill the free sites that the round
-needed. This was read off the reports and not tried further, so the
-ECO revision of
+it settled by moving parts of 159 other nets. A scratch copy of the
+round with the frozen cells left PLACED moved 38 cells over 12 rows
+and left an overflow of 760, and was stopped there, so holding them
+FIRM is not the cause. A likely cause, not tested, is that the ECO's
+cells fill the free sites that the round needed. No other change was
+tried, so the ECO revision of
 the current RTL is open, and its sign-off, own checks and flat timing
 were not run. The ECO scripts are those that built E9 and E9r, whose
 figures (commit 6000091, base T29) stand in the pending list for the
