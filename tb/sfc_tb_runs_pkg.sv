@@ -1449,6 +1449,19 @@ package sfc_tb_runs_pkg;
       submit(csr_job(0, 2, 1, 20, 0));
       submit(csr_job(0, 3, 1, 100, 1));
       wait_done(60000);
+
+      // transposed strip last on every slice
+      submit(csr_job(0, 2, 1, 20, 1));
+      submit(bsr_job(1, 2, 1, 40, 1));
+      submit(csr_job(2, 2, 1, 30, 1));
+      submit(bsr_job(3, 2, 1, 20, 1));
+      wait_done(20000);
+
+      // One compress strip on every slice. Its rows pass the unskew right
+      // after the transposed strip's columns, and at 30% nearly every row
+      // would change if it were read as a column.
+      submit(compress_job_random(8, 1, 30));
+      wait_done(20000);
       check_idle();
     endtask
 
