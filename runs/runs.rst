@@ -260,6 +260,18 @@ S15m  bench, coverage and mutants, slice    15 bench items passed;    e9cf158
                                             of 20 control (95%);
                                             E10sm the same on the
                                             ECO slice
+B14   bench, run transposed with a          fails on the deleted      123db08
+      compress job after transposed         unskew_column clear at
+      strips on every slice                 seeds 1 to 3, passes on
+                                            the RTL
+M11   bench, coverage and mutants, top      16 bench items passed;    123db08
+                                            25 of 30 all (83%), 18
+                                            of 20 control (90%)
+M12   bench, coverage and mutants, slice    15 bench items passed;    123db08
+                                            26 of 30 all (87%), 19
+                                            of 20 control (95%);
+                                            M13 the same on the ECO
+                                            slice
 ===== ===================================== ========================= ==========
 
 2 Records
@@ -294,4 +306,6 @@ Record                                  Decision
                                         ECO sizing round, runs S13 to E9, B11, B12
 17_status_pointers.rst                  Published pointers held in reset, hold before setup
                                         on global routes, runs B13, S15 to E10, M10
+18_unskew_select.rst                    Compress rows after transposed strips, runs B14
+                                        to M13
 ======================================= ==============================================
