@@ -81,3 +81,5 @@ M13      sfc_slice_eco  as S15m                       as M12
   S15, T31 and E10s took the testbench before commit 123db08.
 - The netlist simulations of the project's own checks have testbenches
   of their own and were not run again.
+- The test command passed in a clean clone of commit 123db08
+  (``.ci/run``, 1,480 s), which ran run M11.
