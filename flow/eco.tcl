@@ -166,6 +166,42 @@ proc changed_instances {snapshot} {
   return [list $added $resized $moved $removed]
 }
 
+# Of the resized instances, those whose new master has the outline and
+# pin shapes of the old one, as the kit's threshold-voltage flavours of
+# a cell have: they need neither a new place nor new wires. Returns two
+# lists, those kept and the rest.
+proc footprint_kept {snapshot resized} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set kept {}
+  set other {}
+  foreach name $resized {
+    set old [$db findMaster [lindex [dict get $snapshot $name] 0]]
+    set new [[$block findInst $name] getMaster]
+    if {$old ne "NULL" && [master_shape $old] eq [master_shape $new]} {
+      lappend kept $name
+    } else {
+      lappend other $name
+    }
+  }
+  return [list $kept $other]
+}
+
+# Outline and signal pin shapes of a master, as a list to compare
+proc master_shape {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [lsort $boxes]]
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $pins]]
+}
+
 # ------------------------------------------------------------------
 # Legalizing new and resized cells alone
 # ------------------------------------------------------------------

@@ -15,6 +15,7 @@ set fix_sdc         {constraints/lovcen_sfc.func.sdc constraints/lovcen_sfc_eco.
 set fix_slew_margin $eco_slew_margin
 set fix_cap_margin  $eco_cap_margin
 set fix_slew_first  1
+set fix_vt_first    1
 set fix_source      9_eco
 set fix_spef        9_eco.spef
 set fix_stage       9_setup

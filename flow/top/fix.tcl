@@ -98,6 +98,9 @@ global_route -start_incremental -allow_congestion
 if {![info exists fix_slew_first]} {
   set fix_slew_first 0
 }
+if {![info exists fix_vt_first]} {
+  set fix_vt_first 0
+}
 if {$fix_slew_first} {
   repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
 }
@@ -106,6 +109,15 @@ if {[llength $fix_corners] > 1} {
   repair_timing -hold -hold_margin $fix_hold_margin -setup_margin $fix_setup_margin \
     -max_buffer_percent $fix_hold_buffer_percent -skip_pin_swap -skip_gate_cloning
 } else {
+  # A stage that sets fix_vt_first first changes threshold voltages
+  # alone, which keeps each cell's outline and pins, so that neither its
+  # place nor its wires change. In run E10 the round's added and resized
+  # cells were put up to 14.7 um away in the full top rows of the hub,
+  # and the route of the nets that they touched did not close.
+  if {$fix_vt_first} {
+    repair_timing -setup -setup_margin $fix_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning
+    report_worst_slack -max
+  }
   repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_size_down -skip_cell_moves
 }
@@ -121,6 +133,11 @@ report_worst_slack -min
 # ------------------------------------------------------------------
 
 lassign [changed_instances $base_places] added resized moved removed
+set vt_kept {}
+if {$fix_vt_first} {
+  lassign [footprint_kept $base_places $resized] vt_kept resized
+  puts "threshold voltage alone changed: [llength $vt_kept] cells, kept in place with their wires"
+}
 set saved [lock_unchanged $base_places $resized]
 join_regions
 detailed_placement
@@ -131,8 +148,11 @@ lassign [changed_instances $base_places] added resized moved removed
 if {[llength $removed] > 0} {
   error "the fix removed [llength $removed] cells, first [lrange $removed 0 4]"
 }
+if {$fix_vt_first} {
+  lassign [footprint_kept $base_places $resized] vt_kept resized
+}
 set touched [destroy_touched_wires $base_nets [concat $added $resized $moved]]
-puts "changes: [llength $added] added, [llength $resized] resized, [llength $moved] moved, $touched nets routed again"
+puts "changes: [llength $added] added, [llength $resized] resized, [llength $vt_kept] of threshold voltage alone, [llength $moved] moved, $touched nets routed again"
 
 global_route -end_incremental -congestion_report_file $fix_dir/reports/${fix_stage}_congestion.rpt
 
