@@ -11,6 +11,7 @@ source flow/common.tcl
 source flow/settings/top.tcl
 source flow/settings/eco.tcl
 source flow/top/procs.tcl
+source flow/top/eco_route.tcl
 source flow/eco.tcl
 
 set eco_dir   build/lovcen_sfc_eco
@@ -92,8 +93,8 @@ puts "changes: [llength $resized] resized, [llength $moved] moved, $touched nets
 
 global_route -end_incremental -congestion_report_file $eco_dir/reports/9_finish_congestion.rpt
 
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $eco_dir/reports/9_finish_drc.rpt -verbose 1
+route_eco_calls $eco_dir/reports/9_finish_drc.rpt $eco_route_calls $eco_route_seconds \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 
 filler_placement $filler_cells
 global_connect

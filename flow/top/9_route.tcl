@@ -7,6 +7,7 @@
 # slew buffer of that round that drives 43.5 fF. This round times that
 # round's cells on their routed wires, slews first and then setup.
 source flow/settings/eco.tcl
+source flow/top/eco_route.tcl
 set fix_dir         build/lovcen_sfc_eco
 set fix_slice_dir   build/sfc_slice_eco
 set fix_sdc         {constraints/lovcen_sfc.func.sdc constraints/lovcen_sfc_eco.func.sdc}
@@ -14,6 +15,8 @@ set fix_slew_margin $eco_slew_margin
 set fix_cap_margin  $eco_cap_margin
 set fix_slew_first  1
 set fix_vt_first    1
+set fix_route_calls $eco_route_calls
+set fix_route_seconds $eco_route_seconds
 set fix_source      9_setup
 set fix_spef        9_setup.spef
 set fix_stage       9_route

@@ -9,6 +9,7 @@
 # sizes cells up, as the base's last round does. Slews are repaired
 # first, so that the setup repair times the new slew buffers.
 source flow/settings/eco.tcl
+source flow/top/eco_route.tcl
 set fix_dir         build/lovcen_sfc_eco
 set fix_slice_dir   build/sfc_slice_eco
 set fix_sdc         {constraints/lovcen_sfc.func.sdc constraints/lovcen_sfc_eco.func.sdc}
@@ -16,6 +17,8 @@ set fix_slew_margin $eco_slew_margin
 set fix_cap_margin  $eco_cap_margin
 set fix_slew_first  1
 set fix_vt_first    1
+set fix_route_calls $eco_route_calls
+set fix_route_seconds $eco_route_seconds
 set fix_source      9_eco
 set fix_spef        9_eco.spef
 set fix_stage       9_setup

@@ -160,38 +160,45 @@ global_route -end_incremental -congestion_report_file $fix_dir/reports/${fix_sta
 # Route and fill
 # ------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $fix_dir/reports/${fix_stage}_drc.rpt -verbose 1
-
-# The router stops where its count of violations no longer falls, and
-# a further call goes on from its wires. In run T30 the base's first
-# repair left 45 violations in three spots of the hub's top rows, which
-# a second call cleared. In run T31 eleven stayed over three calls at
-# the hub ends of slice 2's crossings, so the nets that the markers
-# name, held crossings and clock nets aside, are routed afresh.
-for {set call 2} {$call <= 3} {incr call} {
-  set report [open $fix_dir/reports/${fix_stage}_drc.rpt]
-  set markers [read $report]
-  close $report
-  set left [regexp -all {violation type:} $markers]
-  if {$left == 0} {
-    break
-  }
-  set ripped 0
-  foreach token [lsort -unique [regexp -all -inline {net:\S+} $markers]] {
-    set net [[ord::get_db_block] findNet [string range $token 4 end]]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr ripped
-    }
-  }
-  puts "detailed route call $call after $left violations, $ripped of their nets routed afresh"
+# A stage that sets fix_route_calls routes in calls cut by wall time
+# (route_eco_calls in flow/top/eco_route.tcl), as the ECO revision's rounds do.
+if {[info exists fix_route_calls]} {
+  route_eco_calls $fix_dir/reports/${fix_stage}_drc.rpt $fix_route_calls $fix_route_seconds \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+} else {
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -output_drc $fix_dir/reports/${fix_stage}_drc.rpt -verbose 1
+
+  # The router stops where its count of violations no longer falls, and
+  # a further call goes on from its wires. In run T30 the base's first
+  # repair left 45 violations in three spots of the hub's top rows, which
+  # a second call cleared. In run T31 eleven stayed over three calls at
+  # the hub ends of slice 2's crossings, so the nets that the markers
+  # name, held crossings and clock nets aside, are routed afresh.
+  for {set call 2} {$call <= 3} {incr call} {
+    set report [open $fix_dir/reports/${fix_stage}_drc.rpt]
+    set markers [read $report]
+    close $report
+    set left [regexp -all {violation type:} $markers]
+    if {$left == 0} {
+      break
+    }
+    set ripped 0
+    foreach token [lsort -unique [regexp -all -inline {net:\S+} $markers]] {
+      set net [[ord::get_db_block] findNet [string range $token 4 end]]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr ripped
+      }
+    }
+    puts "detailed route call $call after $left violations, $ripped of their nets routed afresh"
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+      -output_drc $fix_dir/reports/${fix_stage}_drc.rpt -verbose 1
+  }
 }
 
 filler_placement $filler_cells
