@@ -36,6 +36,9 @@ export LAYOUT_HOOK := tools/layout_hook.tcl
 # Settings of laypnr itself, which the ECO stages of both levels source
 export ECO_HOOK := tools/eco_hook.tcl
 
+# laypnr's route cut by wall time, which the top's ECO stages source
+export ROUTE_HOOK := tools/route_hook.tcl
+
 # ------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------
