@@ -121,7 +121,7 @@ ECO_TOP_INPUTS := $(TOP_DIR)/8_route.odb $(ECO_TOP_SPEF_DIR)/SS.spef $(ECO_TOP_S
                   $(ECO_SLICE_DIR)/sfc_slice_slow.lib $(ECO_SLICE_DIR)/sfc_slice_fast.lib $(TOP_SETTINGS) \
                   constraints/lovcen_sfc.func.sdc constraints/lovcen_sfc_eco.func.sdc
 
-$(ECO_TOP_DIR)/sums/9_eco.sum: flow/top/9_eco.tcl flow/top/eco_route.tcl $(ECO_COMMON) $(ECO_TOP_INPUTS) FORCE
+$(ECO_TOP_DIR)/sums/9_eco.sum: flow/top/9_eco.tcl flow/top/eco_route.tcl $(ROUTE_HOOK) $(ECO_COMMON) $(ECO_TOP_INPUTS) FORCE
 	$(sum_inputs)
 
 $(ECO_TOP_DIR)/9_eco.odb $(ECO_TOP_DIR)/9_eco.def $(ECO_TOP_DIR)/9_eco.v &: $(ECO_TOP_DIR)/sums/9_eco.sum
@@ -137,7 +137,7 @@ $(ECO_TOP_DIR)/9_eco.spef: $(ECO_TOP_DIR)/9_eco.def $(ECO_SLICE_DIR)/sfc_slice.l
 	@EXTRACT_SOURCE=$< EXTRACT_LEFS=$(ECO_SLICE_DIR)/sfc_slice.lef EXTRACT_SPEF=$@ $(EXTRACT) scripts/extract.tcl \
 	  > $(ECO_TOP_DIR)/logs/9_eco_extract.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/9_eco_extract.log; exit 1; }
 
-$(ECO_TOP_DIR)/sums/9_setup.sum: flow/top/9_setup.tcl flow/top/fix.tcl flow/top/eco_route.tcl $(ECO_COMMON) $(TOP_SETTINGS) \
+$(ECO_TOP_DIR)/sums/9_setup.sum: flow/top/9_setup.tcl flow/top/fix.tcl flow/top/eco_route.tcl $(ROUTE_HOOK) $(ECO_COMMON) $(TOP_SETTINGS) \
                                  $(ECO_TOP_DIR)/9_eco.odb $(ECO_TOP_DIR)/9_eco.spef \
                                  $(ECO_SLICE_DIR)/sfc_slice_slow.lib $(ECO_SLICE_DIR)/sfc_slice_fast.lib \
                                  constraints/lovcen_sfc.func.sdc constraints/lovcen_sfc_eco.func.sdc FORCE
@@ -151,7 +151,7 @@ $(ECO_TOP_DIR)/9_setup.spef: $(ECO_TOP_DIR)/9_setup.def $(ECO_SLICE_DIR)/sfc_sli
 	@EXTRACT_SOURCE=$< EXTRACT_LEFS=$(ECO_SLICE_DIR)/sfc_slice.lef EXTRACT_SPEF=$@ $(EXTRACT) scripts/extract.tcl \
 	  > $(ECO_TOP_DIR)/logs/9_setup_extract.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/9_setup_extract.log; exit 1; }
 
-$(ECO_TOP_DIR)/sums/9_route.sum: flow/top/9_route.tcl flow/top/fix.tcl flow/top/eco_route.tcl $(ECO_COMMON) $(TOP_SETTINGS) \
+$(ECO_TOP_DIR)/sums/9_route.sum: flow/top/9_route.tcl flow/top/fix.tcl flow/top/eco_route.tcl $(ROUTE_HOOK) $(ECO_COMMON) $(TOP_SETTINGS) \
                                  $(ECO_TOP_DIR)/9_setup.odb $(ECO_TOP_DIR)/9_setup.spef \
                                  $(ECO_SLICE_DIR)/sfc_slice_slow.lib $(ECO_SLICE_DIR)/sfc_slice_fast.lib \
                                  constraints/lovcen_sfc.func.sdc constraints/lovcen_sfc_eco.func.sdc FORCE
@@ -166,7 +166,7 @@ $(ECO_TOP_DIR)/9_route.spef: $(ECO_TOP_DIR)/9_route.def $(ECO_SLICE_DIR)/sfc_sli
 	  > $(ECO_TOP_DIR)/logs/9_route_extract.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/9_route_extract.log; exit 1; }
 
 # The last round sizes cells alone, on the routed wires of the one before.
-$(ECO_TOP_DIR)/sums/9_finish.sum: flow/top/9_finish.tcl flow/top/eco_route.tcl $(ECO_COMMON) $(TOP_SETTINGS) \
+$(ECO_TOP_DIR)/sums/9_finish.sum: flow/top/9_finish.tcl flow/top/eco_route.tcl $(ROUTE_HOOK) $(ECO_COMMON) $(TOP_SETTINGS) \
                                   $(ECO_TOP_DIR)/9_route.odb $(ECO_TOP_DIR)/9_route.spef \
                                   $(ECO_SLICE_DIR)/sfc_slice_slow.lib $(ECO_SLICE_DIR)/sfc_slice_fast.lib \
                                   constraints/lovcen_sfc.func.sdc constraints/lovcen_sfc_eco.func.sdc FORCE

@@ -4,7 +4,6 @@
 source flow/common.tcl
 source flow/settings/top.tcl
 source flow/settings/eco.tcl
-source flow/top/procs.tcl
 source flow/top/eco_route.tcl
 source flow/eco.tcl
 
@@ -111,7 +110,7 @@ global_route -end_incremental -congestion_report_file $eco_dir/reports/9_eco_con
 # Route and fill
 # ------------------------------------------------------------------
 
-route_eco_calls $eco_dir/reports/9_eco_drc.rpt $eco_route_calls $eco_route_seconds \
+route_eco_calls $eco_dir/reports/9_eco_drc.rpt $eco_route_calls $eco_route_seconds $eco_route_again_seconds \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 
 filler_placement $filler_cells

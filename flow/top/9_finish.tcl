@@ -93,7 +93,7 @@ puts "changes: [llength $resized] resized, [llength $moved] moved, $touched nets
 
 global_route -end_incremental -congestion_report_file $eco_dir/reports/9_finish_congestion.rpt
 
-route_eco_calls $eco_dir/reports/9_finish_drc.rpt $eco_route_calls $eco_route_seconds \
+route_eco_calls $eco_dir/reports/9_finish_drc.rpt $eco_route_calls $eco_route_seconds $eco_route_again_seconds \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 
 filler_placement $filler_cells

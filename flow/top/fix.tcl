@@ -163,7 +163,7 @@ global_route -end_incremental -congestion_report_file $fix_dir/reports/${fix_sta
 # A stage that sets fix_route_calls routes in calls cut by wall time
 # (route_eco_calls in flow/top/eco_route.tcl), as the ECO revision's rounds do.
 if {[info exists fix_route_calls]} {
-  route_eco_calls $fix_dir/reports/${fix_stage}_drc.rpt $fix_route_calls $fix_route_seconds \
+  route_eco_calls $fix_dir/reports/${fix_stage}_drc.rpt $fix_route_calls $fix_route_seconds $fix_route_again_seconds \
     -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 } else {
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
