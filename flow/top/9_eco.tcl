@@ -52,6 +52,7 @@ set firm_saved [hold_frozen_cells]
 puts "frozen cells held in place: [expr {[llength $firm_saved] / 2}]"
 lassign [hold_crossings] crossing_cells crossing_nets
 puts "crossings held: $crossing_cells buffers, $crossing_nets wires"
+set keepout [hold_keepout $eco_keepout_boxes]
 
 set base_places [placement_snapshot]
 set base_nets [net_snapshot]
@@ -93,7 +94,7 @@ report_worst_slack -min
 
 lassign [changed_instances $base_places] added resized moved removed
 set saved [lock_unchanged $base_places $resized]
-detailed_placement
+detailed_placement_outside $eco_keepout_boxes
 restore_status $saved
 check_placement
 
@@ -113,6 +114,7 @@ global_route -end_incremental -congestion_report_file $eco_dir/reports/9_eco_con
 route_eco_calls $eco_dir/reports/9_eco_drc.rpt $eco_route_calls $eco_route_seconds $eco_route_again_seconds \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 
+release_keepout $keepout
 filler_placement $filler_cells
 global_connect
 check_placement

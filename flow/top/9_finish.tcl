@@ -45,6 +45,7 @@ read_spef -corner slow $eco_dir/9_route.spef
 lassign [freeze_clocks_and_blocks] clock_nets clock_drivers clock_sinks blocks
 lassign [hold_crossings] crossing_cells crossing_nets
 puts "crossings held: $crossing_cells buffers, $crossing_nets wires"
+set keepout [hold_keepout $eco_keepout_boxes]
 
 # Frozen cells stay in place while resized neighbours are legalized.
 set firm_saved [hold_frozen_cells]
@@ -83,7 +84,7 @@ if {[llength $added] > 0 || [llength $removed] > 0} {
 }
 set saved [lock_unchanged $base_places $resized]
 join_regions
-detailed_placement
+detailed_placement_outside $eco_keepout_boxes
 restore_status $saved
 check_placement
 
@@ -96,6 +97,7 @@ global_route -end_incremental -congestion_report_file $eco_dir/reports/9_finish_
 route_eco_calls $eco_dir/reports/9_finish_drc.rpt $eco_route_calls $eco_route_seconds $eco_route_again_seconds \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 
+release_keepout $keepout
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -20,6 +20,7 @@ set fix_vt_first    1
 set fix_route_calls $eco_route_calls
 set fix_route_seconds $eco_route_seconds
 set fix_route_again_seconds $eco_route_again_seconds
+set fix_keepout_boxes $eco_keepout_boxes
 set fix_source      9_eco
 set fix_spef        9_eco.spef
 set fix_stage       9_setup

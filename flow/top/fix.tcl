@@ -63,6 +63,12 @@ lassign [freeze_clocks_and_blocks] clock_nets clock_drivers clock_sinks blocks
 lassign [hold_crossings] crossing_cells crossing_nets
 puts "crossings held: $crossing_cells buffers, $crossing_nets wires"
 
+# A stage that sets fix_keepout_boxes changes nothing inside them
+# (hold_keepout in flow/top/eco_route.tcl), as the ECO revision's rounds do.
+if {[info exists fix_keepout_boxes]} {
+  set keepout [hold_keepout $fix_keepout_boxes]
+}
+
 # In run T30 the base's repair moved four registers of u_link1 by a
 # site, which would have routed their clock net again.
 set firm_saved [hold_frozen_cells]
@@ -140,7 +146,11 @@ if {$fix_vt_first} {
 }
 set saved [lock_unchanged $base_places $resized]
 join_regions
-detailed_placement
+if {[info exists fix_keepout_boxes]} {
+  detailed_placement_outside $fix_keepout_boxes
+} else {
+  detailed_placement
+}
 restore_status $saved
 check_placement
 
@@ -201,6 +211,9 @@ if {[info exists fix_route_calls]} {
   }
 }
 
+if {[info exists keepout]} {
+  release_keepout $keepout
+}
 filler_placement $filler_cells
 global_connect
 check_placement
