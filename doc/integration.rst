@@ -19,20 +19,21 @@ timing-only script that meets the later hold and transition targets,
 with outlines, ports, clock trees and memories unchanged.
 
 The block is not signed off. The slice passes its whole sign-off in
-both revisions (runs S14 and E9s), with its memories' delays scaled
+both revisions (runs S16 and E11s), with its memories' delays scaled
 from their typical view by the kit's own corner spread, so its timing
-figures are estimates. The top of run T29 meets setup at SS and hold,
+figures are estimates. The top of run T32 meets setup at SS and hold,
 is clean in routing, DRC and LVS, meets the drop, the clock slew and
 the port skews, and misses the data transitions of its crossing
-wires; its whole sign-off, run alone, passed 27 checks with the
-electrical and mutant checks open. The top's ECO revision (run E9)
-meets setup at SS and hold with 10 ps of uncertainty, is clean in
-routing, DRC and LVS, and misses the 120 ps data slew on 1,627 pins,
-1,583 of them at the crossing, band and link buffers (runs E9 and
-E9r) The open items stand in the README's status section.
-The hand-off files, the arrivals and placements below come from the
-views of runs S14, T29, E9s and E9, the drop from runs S14, T29 and
-E9, and the change list from runs E9s and E9.
+wires; its whole sign-off passed 27 checks with the electrical and
+mutant checks open. The top's ECO revision (run E11) meets setup at SS (+19.3 ps) and hold
+with 10 ps of uncertainty (+5.2 ps at FF), is clean in routing, DRC
+and LVS, and misses the 120 ps data slew on 1,760 pins, 1,582 of them
+at the crossing, band and link buffers; it changes no cell or net in
+one box of the hub (section 8). The
+open items stand in the README's status section. The hand-off files,
+the arrivals and placements below come from the views of runs S16,
+T32, E11s and E11, the drop from the same runs, and the change list
+from runs E11s and E11.
 
 2 Hand-off files
 ================
@@ -108,11 +109,13 @@ named otherwise on the make command line (``VIEW_SOURCE_eco_LEVEL``,
 ``VIEW_DATABASE_eco``, ``VIEW_SDC_eco_LEVEL_MODE``,
 ``VIEW_SIGNOFF_eco_LEVEL``). Its targets stop until those databases and
 runs exist. The files of this state were built with ``make views``
-from the layouts and whole sign-off runs S14 and T29 (base) and E9s
-and E9 (ECO), whose folders were named on the command line
-(``VIEW_SIGNOFF_base_sfc_slice=build/signoff_runs/S14`` and so on).
-The ECO revision's slice placements and arrivals are in its own
-``lovcen_sfc_slices.txt``, within 0.9 ps of the base's.
+from the layouts and whole sign-off runs S16 and T32 (base), whose
+folders were named on the command line
+(``VIEW_SIGNOFF_base_sfc_slice=build/signoff_runs/S16`` and
+``VIEW_SIGNOFF_base_lovcen_sfc=build/signoff_runs/T32``), and E11s
+and E11 (ECO), from the default folders. The ECO revision's slice
+placements and arrivals are in its own ``lovcen_sfc_slices.txt``,
+within 0.1 ps of the base's.
 
 3 Slice placements and clocks
 =============================
@@ -121,23 +124,23 @@ Every slice is placed R0 on the top's grid. The placements and the
 arrival of the rising ``clk`` edge at each slice's ``clk`` pin are
 listed below in ps, early and late with the 5% derates of the functional
 constraints. They come from ``lovcen_sfc_slices.txt`` of
-``make views-base`` on the routed top of run T29, with its designed
+``make views-base`` on the routed top of run T32, with its designed
 clock tree and the parasitics of its whole sign-off run.
 
 ========= ========= ========= ====== ============= ============= =============
 Instance  x (um)    y (um)    Orient SS            TT            FF
 ========= ========= ========= ====== ============= ============= =============
-u_slice0  0.000     63.720    R0     426.7, 485.3  330.3, 375.7  272.0, 309.4
-u_slice1  146.256   63.720    R0     429.0, 486.8  327.3, 371.4  268.3, 304.3
-u_slice2  292.512   63.720    R0     440.2, 498.4  334.0, 377.7  273.5, 309.0
-u_slice3  0.000     270.540   R0     416.6, 478.4  327.5, 375.9  271.8, 311.8
-u_slice4  146.256   270.540   R0     427.2, 488.9  332.6, 380.3  275.2, 314.6
-u_slice5  292.512   270.540   R0     427.1, 487.1  331.3, 377.6  274.2, 312.3
-u_slice6  585.024   270.540   R0     421.4, 482.1  322.2, 368.4  264.1, 302.0
-u_slice7  731.280   270.540   R0     408.0, 468.7  314.5, 361.2  258.3, 296.7
+u_slice0  0.000     63.720    R0     430.6, 489.5  333.9, 379.4  275.1, 312.7
+u_slice1  146.256   63.720    R0     434.0, 492.0  331.8, 375.9  272.0, 308.1
+u_slice2  292.512   63.720    R0     444.8, 503.7  338.3, 382.4  277.3, 313.1
+u_slice3  0.000     270.540   R0     418.7, 480.6  329.8, 378.2  273.8, 314.2
+u_slice4  146.256   270.540   R0     433.9, 496.5  339.0, 387.3  281.0, 321.2
+u_slice5  292.512   270.540   R0     430.1, 490.3  333.8, 380.2  276.2, 314.6
+u_slice6  585.024   270.540   R0     423.7, 484.7  324.3, 370.6  265.9, 303.9
+u_slice7  731.280   270.540   R0     409.7, 470.5  316.1, 362.7  259.6, 298.0
 ========= ========= ========= ====== ============= ============= =============
 
-The late arrivals at SS spread over 29.7 ps, from ``u_slice7`` to
+The late arrivals at SS spread over 33.2 ps, from ``u_slice7`` to
 ``u_slice2``. Because one slice master serves all eight placements, hold
 at a slice's ports depends on its own arrival, and the timing ECO judges
 each placement with it. The slice's own insertion delay from its ``clk``
@@ -162,13 +165,13 @@ M8, M9      1.800    6.25      top        Mesh, VDD and VSS alternating
 The block is fed only at its bumps. Each supply has bumps at a 50 um
 pitch, VDD from 12.5 um in x and y and VSS half a pitch up and to the
 right. A bump whose 16 um pad lies wholly on the die has a pin on each
-of the two M9 straps of its net under the pad. The routed top of run T29
+of the two M9 straps of its net under the pad. The routed top of run T32
 has 139 VDD bumps (278 M9 pins) and 125 VSS bumps (250 M9 pins), as its
 target check and the abstract agree. No bump pin lies over the notch. The
 static drop limit is shared out as 0.5% inside a slice and 1.4% in the
-top. The top measured 0.69% (4.8 mV) in run T29 with each slice at the
-19.0 mW of its own run, its ECO revision 0.69% (4.9 mV) in run E9r, and the slice
-0.37% in run S14.
+top. The top measured 0.77% (5.4 mV) in run T32 with each slice at the
+19.0 mW of its own run, its ECO revision 0.77% (5.4 mV) in run E11, and the
+slice 0.37% in runs S16 and E11s.
 
 5 Port timing
 =============
@@ -265,15 +268,18 @@ The table below is taken from the ECO stage's report of each level
 (``reports/13_eco_changes.txt`` and ``9_eco_changes.txt``) and the ECO
 check. Every change must keep the outline, ports, clock trees and
 memories, and at most 4% of a level's instances may be added, resized
-or moved. The slice's row is run E9s on the base of run S14, the
-top's run E9 on the base of run T29, both as the project's ECO check
+or moved. The slice's row is run E11s on the base of run S16, the
+top's run E11 on the base of run T32, both as the project's ECO check
 counts them against the base's final DEF (fill and decap left out).
+The top's ECO changes no cell or net in one box of the hub,
+x 405 to 450 um and y 455 to 482 um, where the base's route is at its
+limit.
 
 ========== ============ ========= ========= ========= ================== =========
 Level      Instances    Added     Resized   Moved     Share of instances Limit
 ========== ============ ========= ========= ========= ================== =========
-sfc_slice  53,600       903       897       32        3.40%              4%
-lovcen_sfc 117,906      340       299       25        0.55%              4%
+sfc_slice  53,600       1,040     882       4         3.59%              4%
+lovcen_sfc 121,977      63        104       1         0.14%              4%
 ========== ============ ========= ========= ========= ================== =========
 
 9 Not included
@@ -281,12 +287,13 @@ lovcen_sfc 117,906      340       299       25        0.55%              4%
 
 The hand-off does not include the following:
 
-- A sign-off of the top. The top of run T29 misses the 160 ps data
-  slew on 170 pins, 128 of them crossing ends, and the mutant bar;
-  its ECO revision (run E9) misses the 120 ps data slew. The slice
-  signs off in both revisions (runs S14 and E9s), but its ECO
-  revision misses its utilization target and setup at one
-  placement's arrivals (section 8 and the README's status).
+- A sign-off of the top. The top of run T32 misses the 160 ps data
+  slew on 219 pins, 212 of them crossing ends, and the mutant bar;
+  its ECO revision (run E11) misses the 120 ps data slew and the
+  same mutant bar, and flat timing misses FF hold by 2.3 ps at the
+  compressed write outputs. The slice signs off in both revisions (runs S16 and
+  E11s), but its ECO revision misses its utilization target (section 8
+  and the README's status).
 - Layouts or timing views of the memories beyond the kit's own. The
   memories' typical-only views make every timing figure an estimate.
 - A netlist with supply connections, a CDL netlist, power or

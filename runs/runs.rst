@@ -109,6 +109,13 @@ T31a  lovcen_sfc routing, failed      +13.4     n/a          -4.6    14% GR     
 T31   lovcen_sfc sign-off, whole      +39.0     0            +4.7    n/a           0      15,427     42,177  83b6020
 E10s  sfc_slice  ECO, sign-off, whole +12.5     0            +8.5    n/a           0      7,438      n/a     83b6020
 E10   lovcen_sfc ECO, routing, failed +15.8     n/a          n/a     n/a           10,489 n/a        42,177  83b6020
+S16   sfc_slice  sign-off, whole      +38.6     0            +11.9   n/a           0      7,385      37,496  b32459f
+T32   lovcen_sfc sign-off, whole      +20.0     0            +9.8    n/a           0      15,405     42,177  b32459f
+E11s  sfc_slice  ECO, sign-off, whole +12.5     0            +8.5    n/a           0      7,437      n/a     b32459f
+E11a  lovcen_sfc ECO, route, stopped  -51.0 GR  n/a          +4.5 GR 2,103 GR      24-92  n/a        42,177  b32459f
+E11b  lovcen_sfc ECO, route, stopped  n/a       n/a          n/a     2,103 GR      4,736  n/a        42,177  dc6d538
+E11c  lovcen_sfc ECO, route, stopped  -74.7     n/a          -1.0    2,103 GR      1,833  n/a        42,177  5634a8f
+E11   lovcen_sfc ECO, sign-off, whole +19.3     0            +5.2    n/a           0      15,407     42,177  38a0d4e
 ===== ========== ==================== ========= ============ ======= ============= ====== ========== ======= ==========
 
 Area is the cell area of the level, or at the top's placement the die's
@@ -196,6 +203,18 @@ its first repair round with 11 violations; its figures are those of
 its detailed route. T31's hold is at SS (+10.0 ps at FF). E10 is the
 top's ECO on T31, which stopped in its first setup round, whose WNS
 on global routes and final marker count are given.
+
+S16 to E11 were built afresh from the committed flow on this machine
+(records in 19_eco_current_rtl.rst). S16 is the slice of S14 built
+again and signed off, T32 a new top layout of the same flow, since its
+fenced first route is cut by wall time; T32's hold is at SS (+10.2 ps
+at FF). E11s is the slice's ECO against T32's arrivals. E11a to E11c
+are the top's ECO attempts on T32, stopped in their first stage: E11a's
+WNS and hold are on global routes, its DRC figure the range that its
+route cycled in; E11b's and E11c's DRC figures are the violations that
+their last route call left, E11c's WNS and hold (both corners) on the
+router's extraction. E11 is the ECO with the keep-out box, and its
+whole sign-off; its hold is at FF with 10 ps of uncertainty.
 
 The testbench and mutant runs are listed below.
 
@@ -308,4 +327,7 @@ Record                                  Decision
                                         on global routes, runs B13, S15 to E10, M10
 18_unskew_select.rst                    Compress rows after transposed strips, runs B14
                                         to M13
+19_eco_current_rtl.rst                  Both revisions of the current RTL built again,
+                                        the top's ECO kept out of slice 5's upper right
+                                        corner, views, runs S16 to E11
 ======================================= ==============================================

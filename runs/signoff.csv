@@ -11,19 +11,19 @@ lovcen_sfc,bench_scatter_mean_cycles,61.7
 lovcen_sfc,bench_tile_latency_cycles,8
 lovcen_sfc,bench_window_end_ns,1997
 lovcen_sfc,bench_window_start_ns,951
-lovcen_sfc,cell_area_um2,15426.7
+lovcen_sfc,cell_area_um2,15405.1
 lovcen_sfc,core_area_um2,468428
 lovcen_sfc,die_area_um2,468428
 lovcen_sfc,excepted_endpoints,1500
 lovcen_sfc,exceptions,16
-lovcen_sfc,hold_slack_ns,0.004706
+lovcen_sfc,hold_slack_ns,0.009835
 lovcen_sfc,max_delays_ns,1
 lovcen_sfc,period_ns,1
-lovcen_sfc,power_mw,183.459
-lovcen_sfc,setup_slack_ns,0.039029
+lovcen_sfc,power_mw,183.384
+lovcen_sfc,setup_slack_ns,0.019963
 lovcen_sfc,synth_cells,42177
 lovcen_sfc,timed_endpoints,92765
-lovcen_sfc,wire_length_um,2.05847e+06
+lovcen_sfc,wire_length_um,2.05716e+06
 lovcen_sfc_eco,bench_compress_rows_per_kcycle,69.8
 lovcen_sfc_eco,bench_cwr_bytes_per_write,15.9
 lovcen_sfc_eco,bench_cwr_writes_per_kcycle,242.8
@@ -36,20 +36,20 @@ lovcen_sfc_eco,bench_scatter_mean_cycles,61.7
 lovcen_sfc_eco,bench_tile_latency_cycles,8
 lovcen_sfc_eco,bench_window_end_ns,1997
 lovcen_sfc_eco,bench_window_start_ns,951
-lovcen_sfc_eco,cell_area_um2,15101.1
+lovcen_sfc_eco,cell_area_um2,15406.6
 lovcen_sfc_eco,core_area_um2,468428
 lovcen_sfc_eco,die_area_um2,468428
-lovcen_sfc_eco,eco_changed_cells,664
+lovcen_sfc_eco,eco_changed_cells,168
 lovcen_sfc_eco,excepted_endpoints,1500
 lovcen_sfc_eco,exceptions,16
-lovcen_sfc_eco,hold_slack_ns,0.006478
+lovcen_sfc_eco,hold_slack_ns,0.005197
 lovcen_sfc_eco,max_delays_ns,1
 lovcen_sfc_eco,period_ns,1
-lovcen_sfc_eco,power_mw,184.309
-lovcen_sfc_eco,setup_slack_ns,0.012378
-lovcen_sfc_eco,synth_cells,42132
+lovcen_sfc_eco,power_mw,183.605
+lovcen_sfc_eco,setup_slack_ns,0.019279
+lovcen_sfc_eco,synth_cells,42177
 lovcen_sfc_eco,timed_endpoints,92765
-lovcen_sfc_eco,wire_length_um,2.07905e+06
+lovcen_sfc_eco,wire_length_um,2.05598e+06
 sfc_slice,bench_compress_rows_per_kcycle,69.8
 sfc_slice,bench_cwr_bytes_per_write,15.9
 sfc_slice,bench_cwr_writes_per_kcycle,242.8
@@ -86,16 +86,16 @@ sfc_slice_eco,bench_scatter_mean_cycles,61.7
 sfc_slice_eco,bench_tile_latency_cycles,8
 sfc_slice_eco,bench_window_end_ns,1997
 sfc_slice_eco,bench_window_start_ns,951
-sfc_slice_eco,cell_area_um2,7437.54
+sfc_slice_eco,cell_area_um2,7437.46
 sfc_slice_eco,core_area_um2,26190.6
 sfc_slice_eco,die_area_um2,26190.6
-sfc_slice_eco,eco_changed_cells,1927
+sfc_slice_eco,eco_changed_cells,1926
 sfc_slice_eco,excepted_endpoints,0
 sfc_slice_eco,exceptions,2
 sfc_slice_eco,hold_slack_ns,0.008487
 sfc_slice_eco,period_ns,1
-sfc_slice_eco,power_mw,19.0273
+sfc_slice_eco,power_mw,19.0271
 sfc_slice_eco,setup_slack_ns,0.012474
 sfc_slice_eco,synth_cells,37496
 sfc_slice_eco,timed_endpoints,40546
-sfc_slice_eco,wire_length_um,416283
+sfc_slice_eco,wire_length_um,416282
