@@ -107,7 +107,7 @@ x 425 to 430 um, y 465 to 470 um, where it was stopped. Setup on
 global routes had fallen from +19.9 to -51.0 ps.
 
 E11b (commit dc6d538). The route ran in calls cut after 900 s, the
-nets without wires first (``-first_nets``), and between calls the nets
+nets without wires first, and between calls the nets
 of the markers lost their wires. The three calls left 14,659, 4,230
 and 4,736 violations, and the setup round was stopped.
 
@@ -219,7 +219,8 @@ session of its own. The ECO revision's slice arrivals lie within
   input sums changed, so ``make`` on the committed files runs them
   again, and the ECO after them. The ECO stages and checks here ran
   with those base files named to make as old (``-o``); the repeat was
-  not run.
+  not run. After E11 one comment of ``flow/top/eco_route.tcl`` lost a
+  router option's name, which changes its stages' input sums too.
 - The ECO's route calls and the base's fenced first route are cut by
   wall time, so their result also depends on the machine's load.
 - Inside the keep-out box the ECO repairs no slew, hold or setup. The

@@ -44,7 +44,7 @@ proc detailed_route_limited {seconds args} {
 # afresh. On the base of run T32 the first ECO stage's single route
 # went on for over half an hour between 24 and 92 violations in one
 # 5 um spot of the hub's bottom row, where no pass gained; with the
-# nets without wires routed first (-first_nets), three calls left over
+# nets without wires routed first, three calls left over
 # 4,000 violations. Returns the violations left.
 proc route_eco_calls {report calls seconds again_seconds args} {
   set block [ord::get_db_block]
