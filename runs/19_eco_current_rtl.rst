@@ -129,9 +129,10 @@ at 50 lines).
 E11 (commit 38a0d4e). No ECO round changes a cell or a net that
 overlaps the box x 405 to 450 um, y 455 to 482 um, or legalizes a new
 cell inside it (``hold_keepout`` and ``detailed_placement_outside``,
-``flow/top/eco_route.tcl``). The box holds 3,853 cells, of which 3,580
-and 5,374 nets were not held already. The first call gets 1,200 s and
-one further call may follow:
+``flow/top/eco_route.tcl``). The box overlaps 3,853 cells; the stage
+held 3,580 of them and 5,374 of their nets, which were not held
+already. The first route call gets 1,200 s and one further call may
+follow:
 
 .. code-block:: text
 
