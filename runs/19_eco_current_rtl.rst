@@ -231,5 +231,6 @@ session of its own. The ECO revision's slice arrivals lie within
   violations where 327 were found without the box; the slews left
   stand in the ECO revision's electrical figures.
 - ``make signoff`` was not run as one command; its parts ran as the
-  runs above. The test command passed in a clean clone of commit
-  38a0d4e (``.ci/run``, 1,743 s, beside E11's sign-off).
+  runs above. The test command passed in clean clones of commits
+  38a0d4e (``.ci/run``, 1,743 s, beside E11's sign-off) and 76c44da
+  (1,576 s).
